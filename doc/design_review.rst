@@ -1,0 +1,60 @@
+Design review
+=============
+
+The plan was read, before design work, for three kinds of failure each on its
+own: ordinary operation, limits and mode changes, and the budgets. A second
+reading against the requirements added cases S1 to S5. Each row gives the failing
+case, its severity, the fix that is now in the specification, and the test or run
+that covers it. No requirement was eased.
+
+=====  ========  ============================================  ============================================  ==================================
+Id     Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ==================================
+R1     serious   Each slice crossed its first sample into      One CPRI-domain slot start made in the top    bench ``workload`` (all eight
+                 cpri_clk through its own synchronizers, so    and sent through equal register stages; each  streams equal to the sample)
+                 with 100 ps of skew a cpri_clk edge inside    slice starts a fixed 8 cycles later from a
+                 the window started half the slices one        pre-filled FIFO. Core, CPRI and ring resets
+                 sample late (2.5 rad at 49 MHz off centre).   are synchronized once in the top.
+R2     serious   A 53-PRB frame at line rate left 573 REs      Timed release at a programmed offset; absent  bench ``skew_ppm``; model tests
+                 waiting against 512 deskew places, and a      samples go out as zero and are counted,       of the window rules
+                 lost frame stalled a data-driven release      samples outside the window are dropped and
+                 while seven lanes overflowed.                 counted, a frame counts only after its FCS.
+R3     serious   An ingress FIFO draining one sample a core    ``beam_*`` carries one deskew word (two       bench ``workload`` (line-rate
+                 cycle queued 131 REs (4,000 flops) a frame.   samples) a core cycle.                        frames on all lanes)
+R4     serious   A strobe-timed bank swap put the next slot's  The row sender swaps at the first row fetch   bench ``weights_slot``
+                 rows on the last groups of a 2 us late        of a new slot and only to a committed bank;
+                 symbol, and a refill straddling the swap      the freed bank is handed back, and writes
+                 made a mixed bank live.                       while a commit is pending are refused.
+R5     serious   Gating the delay line when the last sample    Gate only after DELAY plus the pipeline       bench ``idle_exit``
+                 entered lost the last 512 samples and         depth of zeros is written; zeros after a
+                 replayed them at the next uplink slot.        reset or a delay change until DELAY samples.
+R6     serious   512 places give 512 delays but 0 to 512 is    Read before write in every two-sample frame,  bench ``delays`` (0, 1, 511, 512)
+                 513, so one end of the range was 4.17 us      with a read-ahead output register, so every
+                 wrong.                                        delay has one fixed latency.
+R7     serious   850 ps of logic a stage misses the slow       720 ps a stage inside a level and 620 ps      placement timing of both levels
+                 corner by about 130 ps with scan flops.       across the slice boundary.                    (runs/)
+R8     minor     Pass 2 in place leaves time in digit-         The output reads columns in digit-reversed    model tests (layout algebra);
+                 reversed columns, so reading in column order  order, and the model derives both maps.       bench ``workload``
+                 sent samples 512 to 519 for 64 to 71.
+R9     minor     930 north pins exceed the 687 slots of M5 on  North pins on M3 and M5.                      floorplan check in CI
+                 a 66 um edge.
+R10    minor     A register beside an SRAM misses the 50 ps    The SRAMs are clocked about 60 ps before      clock-tree step and hold sign-off
+                 SRAM hold at the fast corner.                 their input registers (see S4).               (not built yet)
+S1     serious   Restarting the CPRI output from each          The first synchronized strobe starts a        bench ``workload`` cadence check;
+                 synchronized strobe changes the sample        free-running 122,880-cycle counter; later     bench ``resets`` with strobes off
+                 cadence by one cycle, since core_clk and      strobes only check it and count mismatches.   the counter's period
+                 cpri_clk are asynchronous.
+S2     serious   At 8 cycles a subcarrier 2 us is 266          Release paced at 11.5 cycles a subcarrier     bench ``skew_ppm`` (pace 23, 2 us
+                 samples, so a 27-PRB frame 2 us early ends    by default (``REL_PACE`` 23), 8 as the         skew, 27-PRB frames); schedule
+                 589 places ahead and 77 samples are lost.     fastest setting; the envelope is stated.      model at both paces
+S3     serious   The timed release keeps sending zero vectors  A TDD uplink mask by symbol and slot; in      bench ``idle`` and ``idle_exit``;
+                 in downlink slots, so no clock gate closes    downlink symbols nothing is released, no      idle-power script (not built yet)
+                 and the absence counters rise by 45,864 a     rows are sent, no transform runs and the
+                 slot.                                         absence counters stay.
+S4     serious   Clocking the SRAMs 60 ps after their input    The SRAMs are clocked about 60 ps before      clock-tree step and hold sign-off
+                 registers adds 60 ps of hold to about 9,500   their input registers; the 60 ps comes out    (not built yet)
+                 SRAM inputs.                                  of the register-to-SRAM setup path.
+S5     serious   A frame with a corrupted startPrbu wrote      Writes to present words are refused and       bench ``skew_ppm`` (corrupted
+                 over samples of a passed frame, and its FCS   counted; a failed frame clears only the       header frame); top unit test of
+                 failure then cleared them as well.            words it wrote.                               the deskew
+=====  ========  ============================================  ============================================  ==================================
