@@ -35,7 +35,7 @@ Core cycle of slot sample i             floor(i x 53,125 / 6,144)
 
 The start of symbol ``s`` in core cycles after the slot start, ``T(s)``, is the
 core cycle of its first sample (prefix included), computed with the formula
-above. ``T(0) = 0``, ``T(1) = 38,461``, ``T(2) = 76,368``, and each later
+above. ``T(0) = 0``, ``T(1) = 38,460``, ``T(2) = 76,367``, and each later
 symbol adds 37,906 or 37,907 cycles.
 
 Top ports
@@ -193,8 +193,12 @@ Bytes                 Content
 1                     udCompHdr: udIqWidth in 7:4 (0 means 16), udCompMeth in 3:0 (1, BFP)
 1                     reserved
 numPrbu x (3W + 1)    PRBs: exponent byte (bits 3:0), then 12 REs of I and Q, W bits each, MSB first
-4                     FCS, Ethernet CRC-32 over all bytes from the destination address
+4                     FCS, Ethernet CRC-32 over all bytes from the destination address, least significant byte first
 ====================  ====================================================
+
+A start block inside a frame ends that frame as an error and starts a new one.
+A ``numPrbu`` of 0 gives a frame without samples, which counts like any other.
+A foreign frame counts only as foreign.
 
 A frame that is not uplink eCPRI IQ data with BFP (EtherType, message type,
 direction or udCompMeth differ) or has a width under 8 is counted as foreign and
@@ -214,15 +218,16 @@ Lane arrival envelope
 The deskew memory of a lane holds 512 samples. A sample is accepted when its
 position ``p = 3,276 s + k`` lies at most 511 positions ahead of the next
 position to be released (modulo one slot of 45,864 positions), and is otherwise
-dropped and counted. With the release paced at ``P`` core cycles per
-subcarrier, 2 us of skew between lanes is ``2,125 / P`` samples. The envelope
-that loses nothing is therefore: every sample arrives, with its frame's FCS,
-before its release time, and no sample arrives more than 511 positions ahead of
-the release. At the mean pace of 11.5 cycles (``REL_PACE = 23``) 2 us of skew
-is 185 samples, so frames of up to 27 PRBs (324 samples) arriving any time from
-2 us before their release time onwards stay inside 512. At the fastest pace of
-8 cycles 2 us is 266 samples and frames must be at most 245 samples (20 PRBs)
-for the same skew.
+dropped and counted. Times below are at the lane pins, and a frame's FCS result
+reaches the deskew memory at most 100 ns after its terminate block. With the
+release paced at ``P`` core cycles per subcarrier, 2 us of skew between lanes is
+``2,125 / P`` samples. The envelope that loses nothing is therefore: every frame
+ends at least 100 ns before the release time of its first sample, and no sample
+arrives more than 511 positions, less the 100 ns, ahead of the release. At the
+mean pace of 11.5 cycles (``REL_PACE = 23``) 2 us of skew is 185 samples, so
+frames of up to 26 PRBs (312 samples) arriving any time from 2 us before their
+release onwards stay inside 512. At the fastest pace of 8 cycles 2 us is 266
+samples and frames must be at most 20 PRBs (240 samples) for the same skew.
 
 Deskew and release
 ------------------
@@ -235,12 +240,16 @@ corrupted header can't replace samples that passed. When a frame ends with a
 passing FCS its pending words become present; when it fails, only the words it
 wrote are cleared.
 
-Symbol ``s`` is released only if it is uplink in the TDD pattern. Its subcarrier
+Symbol ``s`` is released only if it is uplink in the TDD pattern. Pattern slot 0
+is the slot of the first strobe after the core reset. Its subcarrier
 ``k`` is released at core cycle ``T(s) + REL_OFFSET + floor(k x REL_PACE / 2)``
 after the slot start. The release reads the eight lanes' words in step. A
 present word is sent and then marked empty; a word that is not present is sent
 as zeros, and the lane's absent counter counts each such sample. A word that is
-still pending at release time counts as absent.
+still pending at release time counts as absent and is emptied. In a downlink
+symbol the release point moves through the symbol's positions at the same pace
+and empties their words without sending or counting them. Dropped and refused
+writes count samples (two a word).
 
 When a deskew write and a release read meet on one memory in one cycle, the
 read goes first and the write follows in the next cycle. A write whose word is
@@ -273,8 +282,12 @@ Weights are Q1.15 complex numbers. The two banks each hold 23 x 8 rows at word
 ``8g + a``. One bank is live (read by the row sender), the other is free for the
 ring. The host writes rows into the free bank, then commits it. The row sender
 swaps banks when it fetches the first row of a new slot, and only if a commit is
-pending; the former live bank is then free again. A ring write while no bank is
-free (a commit is pending) is refused and flags ``REFUSED``. Until the first
+pending; the former live bank is then free again. The first row fetch after a
+core reset comes after the first slot strobe, so a commit made before that strobe
+applies to the first slot. A ring write to ``WROW_ADDR`` while no bank is free (a
+commit is pending) is refused and flags ``REFUSED``; writes to the staging
+registers ``WROW_b`` are always taken. A word address of 184 or more without the
+fill bit is refused. Until the first
 swap after a core reset the row sender sends unit rows: antenna ``a`` gets
 weight 32,767 + 0j for beam ``a`` and zero for the others, so each antenna
 carries its own beam.
@@ -427,7 +440,7 @@ Address    Name        Reset   Function
 ``1080+4b``  WROW_b    0       staging row: weight for beam b, b = 0 to 7
 ``10A0``   WROW_ADDR   --      write: bits 7:0 = ``8g + a`` stores the staging row there in the free bank; bit 8 fills every word
 ``10A4``   BANK_CTRL   --      write: bit 0 commits the free bank, bit 1 clears REFUSED
-``10A8``   BANK_STAT   RO      bit 0 live bank, 1 commit pending, 2 free bank writable, 3 REFUSED, 4 any bank live
+``10A8``   BANK_STAT   RO      bit 0 live bank (0 while none), 1 commit pending, 2 free bank writable, 3 REFUSED, 4 a bank is live
 ``1100+16N+4c``  LANE_CNT  0   lane N counters: c = 0 absent, 1 dropped, 2 refused, 3 failed frames
 ``2000``   OUT_OFFSET  0       CPRI slot start after the counter wrap (0 to 122,879)
 ``2004``   STROBE_ERR  RO      strobe mismatches since the CPRI reset

@@ -67,9 +67,12 @@ A deskew memory holds 512 samples, so the skew it absorbs depends on the pace:
 ==========  ================  ===================  ======================
 REL_PACE    cycles per subc.  2 us of skew         largest frame that fits
 ==========  ================  ===================  ======================
-16          8                 266 samples          245 samples (20 PRBs)
-23          11.5              185 samples          326 samples (27 PRBs)
+16          8                 266 samples          20 PRBs (240 samples)
+23          11.5              185 samples          26 PRBs (312 samples)
 ==========  ================  ===================  ======================
+
+The last column keeps 100 ns (about 9 positions at pace 23) for a frame's FCS
+result to travel from the lane pins to the deskew memory.
 
 A full symbol at pace 23 takes 37,674 core cycles, which still fits the shortest
 symbol of 37,906 cycles. The reset value of ``REL_PACE`` is therefore 23. Pace 16
@@ -108,8 +111,20 @@ samples to send. The swapped map makes this safe: the input's first bins (FFT bi
 the plain map, where the input's rows 4 and 5 meet the swapped output's last
 rows 6 and 7. The input reaches the conflicting words only about 13,000 cycles
 after it starts, long after the output has finished. The schedule model
-(``model/schedule.py``) checks this for the worst case and gives the range of
-output latency that keeps both rules.
+(``model/schedule.py``) checks this for the worst case (full carrier, long-prefix
+symbol, 2 us of beam skew, lanes at +100 and -100 ppm) and gives the range of
+output latency, counted from ``REL_OFFSET`` after a symbol's nominal start to its
+first output sample, that keeps both rules:
+
+==========  ===============  ===============
+REL_PACE    lowest (cycles)  highest (cycles)
+==========  ===============  ===============
+16          29,805           47,491
+23          41,267           48,730
+==========  ===============  ===============
+
+Without the swapped map the range at pace 23 is empty: the model then reports a
+word of symbol 2 written 2,655 cycles before symbol 0's output has read it.
 
 Clocks and modes
 ----------------
