@@ -466,7 +466,12 @@ Address    Name        Reset   Function
 =========  ==========  ======  ==================================================
 
 Counters are 32 bits, saturate at the top and are cleared only by their domain's
-reset. A read of an address that is not listed returns status 3.
+reset. A read of an address that is not listed returns status 3, and a write to a
+read-only register returns status 1. Each frame counts in exactly one of FRAMES,
+FCS_ERR and FOREIGN: a failed FCS, a control error or a truncated frame counts in
+FCS_ERR even if the frame is also foreign. PRB_DROP counts every PRB at 273 or
+above whose exponent byte arrived. Every frame counted in FRAMES or FCS_ERR ends
+towards the top with an end marker; a foreign frame sends nothing.
 
 Orders and meetings
 -------------------
