@@ -232,8 +232,11 @@ samples and frames must be at most 20 PRBs (240 samples) for the same skew.
 Deskew and release
 ------------------
 
-Each lane's deskew memory word ``a = (p / 2) mod 256`` holds the samples at
-positions ``2a`` and ``2a + 1`` of the window. Each word has two state bits:
+Each lane's deskew memory word ``a = (22,932 n + p / 2) mod 256`` holds the
+samples at positions ``p`` and ``p + 1`` (``p`` even) of slot ``n``, counted from
+the first strobe after the core reset. The slot term keeps the map continuous
+across the slot boundary, because a slot's 45,864 positions are not a multiple of
+512. Each word has two state bits:
 *pending* (written by the frame in progress) and *present* (its frame passed
 FCS). A write to a present word is refused and counted, so a frame with a
 corrupted header can't replace samples that passed. When a frame ends with a
@@ -270,10 +273,12 @@ Kind       ``bcast_tag``                                ``bcast_data``
 =========  ===========================================  =========================================
 
 Vectors of one symbol come in subcarrier order, at least 8 cycles apart. The
-row of antenna ``a`` for group ``g`` of a symbol arrives after the last vector
-of group ``g - 1`` of that symbol (or of the previous symbol, for group 0) and
-before the first vector of group ``g``. A slice loads only rows whose antenna
-is its own ``ANTENNA`` register.
+row of antenna ``a`` for group ``g`` of a symbol arrives after the first vector
+of group ``g - 1`` of that symbol (for group 0, after the first vector of group
+22 of the previous uplink symbol) and before the first vector of group ``g``. A
+slice loads only rows whose antenna is its own ``ANTENNA`` register, into its
+next-row register, which becomes the current row at the first vector of group
+``g``.
 
 Weight banks
 ------------

@@ -3,8 +3,12 @@ Units and their connections
 
 This page lists every RTL unit with its clock and the signals it shares with its
 neighbours. The ports of the two levels are in the interface specification.
-Every register of a unit uses the synchronous, active-low reset of its own
-domain unless it is a synchronizer or a reset synchronizer.
+Control, state, valid and counter registers and every register that drives an
+output port use the synchronous, active-low reset of their own domain. Data
+registers that are always written before they are read (pipeline data, memory
+address and write data, staging words) carry no reset, because in ASAP7 a reset
+costs a gate in front of every flop. Synchronizers and reset synchronizers are
+the only other exceptions.
 
 Common wrappers
 ---------------
