@@ -15,8 +15,8 @@ R1     serious   Each slice crossed its first sample into      One CPRI-domain s
                  with 100 ps of skew a cpri_clk edge inside    slice starts a fixed 8 cycles later from a
                  the window started half the slices one        pre-filled FIFO. Core, CPRI and ring resets
                  sample late (2.5 rad at 49 MHz off centre).   are synchronized once in the top.
-R2     serious   A 53-PRB frame at line rate left 573 REs      Timed release at a programmed offset; absent  bench ``skew_ppm``; model tests
-                 waiting against 512 deskew places, and a      samples go out as zero and are counted,       of the window rules
+R2     serious   A 53-PRB frame at line rate left 573 REs      Timed release at a programmed offset; absent  bench ``skew_ppm``; model tests of
+                 waiting against 512 deskew places, and a      samples go out as zero and are counted,       the window rules
                  lost frame stalled a data-driven release      samples outside the window are dropped and
                  while seven lanes overflowed.                 counted, a frame counts only after its FCS.
 R3     serious   An ingress FIFO draining one sample a core    ``beam_*`` carries one deskew word (two       bench ``workload`` (line-rate
@@ -40,13 +40,13 @@ R9     minor     930 north pins exceed the 687 slots of M5 on  North pins on M3 
                  a 66 um edge.
 R10    minor     A register beside an SRAM misses the 50 ps    The SRAMs are clocked about 60 ps before      clock-tree step and hold sign-off
                  SRAM hold at the fast corner.                 their input registers (see S4).               (not built yet)
-S1     serious   Restarting the CPRI output from each          The first synchronized strobe starts a        bench ``workload`` cadence check;
-                 synchronized strobe changes the sample        free-running 122,880-cycle counter; later     bench ``resets`` with strobes off
-                 cadence by one cycle, since core_clk and      strobes only check it and count mismatches.   the counter's period
+S1     serious   Restarting the CPRI output from each          The first synchronized strobe starts a free-  bench ``workload`` cadence check;
+                 synchronized strobe changes the sample        running 122,880-cycle counter; later strobes  bench ``resets`` with strobes off
+                 cadence by one cycle, since core_clk and      only check it and count mismatches.           the counter's period
                  cpri_clk are asynchronous.
-S2     serious   At 8 cycles a subcarrier 2 us is 266          Release paced at 11.5 cycles a subcarrier     bench ``skew_ppm`` (pace 23, 2 us
-                 samples, so a 27-PRB frame 2 us early ends    by default (``REL_PACE`` 23), 8 as the         skew, 27-PRB frames); schedule
-                 589 places ahead and 77 samples are lost.     fastest setting; the envelope is stated.      model at both paces
+S2     serious   At 8 cycles a subcarrier 2 us is 266          Release paced at 11.5 cycles a subcarrier by  bench ``skew_ppm`` (pace 23, 2 us
+                 samples, so a 27-PRB frame 2 us early ends    default (``REL_PACE`` 23), 8 as the fastest   skew, 27-PRB frames); schedule
+                 589 places ahead and 77 samples are lost.     setting; the envelope is stated.              model at both paces
 S3     serious   The timed release keeps sending zero vectors  A TDD uplink mask by symbol and slot; in      bench ``idle`` and ``idle_exit``;
                  in downlink slots, so no clock gate closes    downlink symbols nothing is released, no      idle-power script (not built yet)
                  and the absence counters rise by 45,864 a     rows are sent, no transform runs and the

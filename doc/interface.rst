@@ -41,32 +41,32 @@ symbol adds 37,906 or 37,907 cycles.
 Top ports
 ---------
 
-=====================  =====  =======  =========================================
-Port                   Dir    Edge     Function
-=====================  =====  =======  =========================================
-``lane_clkN``          in     south    recovered clock of lane N (N = 0 to 7)
-``laneN_rst_n``        in     south    reset of lane N's logic, asynchronous
-``laneN_data[63:0]``   in     south    decoded 64-bit block, byte 0 first
-``laneN_ctrl[7:0]``    in     south    control mask, bit i for byte i
-``cpriN_iq[31:0]``     out    north    antenna N sample on ``cpri_clk``
-``cpriN_valid``        out    north    marks a sample (every second cycle)
-``cpri_clk``           in     north    CPRI clock, 245.76 MHz
-``cpri_rst_n``         in     north    reset of the CPRI domain, asynchronous
-``ring_in_data[7:0]``  in     west     configuration ring byte
-``ring_in_valid``      in     west     ring byte valid
-``ring_out_data[7:0]`` out    west     ring byte after the last node
-``ring_out_valid``     out    west     ring byte valid
-``ring_clk``           in     west     ring clock, 100 MHz
-``ring_rst_n``         in     west     reset of the ring domain, asynchronous
-``slot_strobe``        in     west     one core cycle high at each slot start
-``core_clk``           in     south    core clock, 1.0625 GHz
-``core_rst_n``         in     west     reset of the core domain, asynchronous
-``scan_clk``           in     west     shift clock, 200 MHz
-``scan_en``            in     west     scan shift enable
-``test_mode``          in     west     selects ``scan_clk`` and forces clock gates on
-``scan_in[35:0]``      in     west     chains: 4N to 4N+3 in slice N, 32 to 35 in the top
-``scan_out[35:0]``     out    west     chain outputs
-=====================  =====  =======  =========================================
+======================  =====  =======  =========================================
+Port                    Dir    Edge     Function
+======================  =====  =======  =========================================
+``lane_clkN``           in     south    recovered clock of lane N (N = 0 to 7)
+``laneN_rst_n``         in     south    reset of lane N's logic, asynchronous
+``laneN_data[63:0]``    in     south    decoded 64-bit block, byte 0 first
+``laneN_ctrl[7:0]``     in     south    control mask, bit i for byte i
+``cpriN_iq[31:0]``      out    north    antenna N sample on ``cpri_clk``
+``cpriN_valid``         out    north    marks a sample (every second cycle)
+``cpri_clk``            in     north    CPRI clock, 245.76 MHz
+``cpri_rst_n``          in     north    reset of the CPRI domain, asynchronous
+``ring_in_data[7:0]``   in     west     configuration ring byte
+``ring_in_valid``       in     west     ring byte valid
+``ring_out_data[7:0]``  out    west     ring byte after the last node
+``ring_out_valid``      out    west     ring byte valid
+``ring_clk``            in     west     ring clock, 100 MHz
+``ring_rst_n``          in     west     reset of the ring domain, asynchronous
+``slot_strobe``         in     west     one core cycle high at each slot start
+``core_clk``            in     south    core clock, 1.0625 GHz
+``core_rst_n``          in     west     reset of the core domain, asynchronous
+``scan_clk``            in     west     shift clock, 200 MHz
+``scan_en``             in     west     scan shift enable
+``test_mode``           in     west     selects ``scan_clk`` and forces clock gates on
+``scan_in[35:0]``       in     west     chains 4N to 4N+3 in slice N, 32 to 35 in the top
+``scan_out[35:0]``      out    west     chain outputs
+======================  =====  =======  =========================================
 
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift mode
 both are 1, every clock root selects ``scan_clk``, and every clock gate is open.
@@ -242,6 +242,12 @@ FCS). A write to a present word is refused and counted, so a frame with a
 corrupted header can't replace samples that passed. When a frame ends with a
 passing FCS its pending words become present; when it fails, only the words it
 wrote are cleared.
+
+The slot timing counts core cycles from 0 to 531,249 and wraps by itself. Each
+``slot_strobe`` loads the count with ``STROBE_PHASE``, so the strobe may mark any
+point of the slot (0, the default, marks its start). A slot begins whenever the
+count passes 0, so the first slot after a strobe with a phase other than 0 is
+the rest of the current one.
 
 Symbol ``s`` is released only if it is uplink in the TDD pattern. Pattern slot 0
 is the slot of the first strobe after the core reset. Its subcarrier
@@ -432,24 +438,28 @@ Address bits 15:12 select the domain: 0 ring, 1 core, 2 CPRI, 3 lane.
 
 Top registers (hop 0):
 
-=========  ==========  ======  ==================================================
-Address    Name        Reset   Function
-=========  ==========  ======  ==================================================
-``0000``   ID          RO      ``B2C0_0001``
-``1000``   REL_OFFSET  0       release offset in core cycles (0 to 65,535)
-``1004``   REL_PACE    23      release pace in half core cycles, 16 to 23 (clamped)
-``1008``   OUT_START   0       core-side stream start after the slot start (0 to 524,287)
-``100C``   TDD_PERIOD  1       TDD pattern length in slots (1 to 16)
-``1010``   SLOT_COUNT  RO      slots seen since reset
-``1040+4i``  UL_MASK_i 3FFF    uplink symbols of pattern slot i (bit s for symbol s), i = 0 to 15
-``1080+4b``  WROW_b    0       staging row: weight for beam b, b = 0 to 7
-``10A0``   WROW_ADDR   --      write: bits 7:0 = ``8g + a`` stores the staging row there in the free bank; bit 8 fills every word
-``10A4``   BANK_CTRL   --      write: bit 0 commits the free bank, bit 1 clears REFUSED
-``10A8``   BANK_STAT   RO      bit 0 live bank (0 while none), 1 commit pending, 2 free bank writable, 3 REFUSED, 4 a bank is live
-``1100+16N+4c``  LANE_CNT  0   lane N counters: c = 0 absent, 1 dropped, 2 refused, 3 failed frames
-``2000``   OUT_OFFSET  0       CPRI slot start after the counter wrap (0 to 122,879)
-``2004``   STROBE_ERR  RO      strobe mismatches since the CPRI reset
-=========  ==========  ======  ==================================================
+===============  ============  =====  ==========================================================
+Address          Name          Reset  Function
+===============  ============  =====  ==========================================================
+``0000``         ID            RO     ``B2C0_0001``
+``1000``         REL_OFFSET    0      release offset in core cycles (0 to 65,535)
+``1004``         REL_PACE      23     release pace in half core cycles, 16 to 23 (clamped)
+``1008``         OUT_START     0      core-side stream start after the slot start (0 to 524,287)
+``100C``         TDD_PERIOD    1      TDD pattern length in slots (1 to 16)
+``1010``         SLOT_COUNT    RO     slots seen since reset
+``1014``         STROBE_PHASE  0      slot cycle that ``slot_strobe`` marks (0 to 531,249)
+``1040 + 4i``    UL_MASK_i     3FFF   uplink symbols of pattern slot i (bit s for symbol s), i = 0 to 15
+``1080 + 4b``    WROW_b        0      staging row: weight for beam b, b = 0 to 7
+``10A0``         WROW_ADDR     --     write: bits 7:0 = ``8g + a`` stores the staging row there in
+                                      the free bank; bit 8 fills every word
+``10A4``         BANK_CTRL     --     write: bit 0 commits the free bank, bit 1 clears REFUSED
+``10A8``         BANK_STAT     RO     bit 0 live bank (0 while none), 1 commit pending, 2 free bank
+                                      writable, 3 REFUSED, 4 a bank is live
+``1100+16N+4c``  LANE_CNT      0      lane N counters: c = 0 absent, 1 dropped, 2 refused, 3 failed
+                                      frames
+``2000``         OUT_OFFSET    0      CPRI slot start after the counter wrap (0 to 122,879)
+``2004``         STROBE_ERR    RO     strobe mismatches since the CPRI reset
+===============  ============  =====  ==========================================================
 
 Slice registers (hop N + 1):
 
