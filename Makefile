@@ -1,0 +1,231 @@
+# Converter build: synthesis, layout through placement, and the checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+
+# Layout and synthesis run at a fixed thread count so that results repeat
+THREADS := 6
+export THREADS
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+include tools/tools.mk
+.DEFAULT_GOAL := place-top
+
+# Kit
+# The first Vt named gives the flops and, later, the clock buffers.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VT_TAGS := L R
+
+cell_libs = $(foreach vt,$(VT_TAGS), \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_CELL_LIBS := $(call cell_libs,SS)
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x256.lib
+SRAM_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x256.lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
+PORT_BUFFER := BUFx4_ASAP7_75t_$(firstword $(VT_TAGS))
+
+# Cells left out
+# DFFHQx4 has no scan twin, scan flops come only from the scan swap, and
+# flops of the second Vt are barred so that every flop has the first one.
+BASE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* \
+    $(foreach vt,$(wordlist 2,9,$(VT_TAGS)),DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt))
+SYNTH_DONT_USE := $(BASE_DONT_USE) SDF*
+DONT_USE_CELLS := $(BASE_DONT_USE)
+
+SYNTH_CELL_LIBS := $(SLOW_CELL_LIBS)
+SYNTH_MACRO_LIBS := $(SRAM_LIBS)
+SDC_HELPER_DIR := /opt/signoff
+export SYNTH_CELL_LIBS SYNTH_DONT_USE SDC_HELPER_DIR
+export PLATFORM_DIR TECH_LEF CELL_LEFS TAP_CELL PORT_BUFFER DONT_USE_CELLS
+
+# Levels
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.v))
+SLICE_SDC := constraints/b2c_slice.func.sdc
+TOP_SDC := constraints/b2c_top.func.sdc
+
+SLICE_DIR := $(BUILD)/b2c_slice
+TOP_DIR := $(BUILD)/b2c_top
+
+# Content stamps
+# A stamp holds the hash of its inputs' content and of the settings words. It
+# is rewritten only when that hash changes, so a stage redoes its work when
+# what it reads changes, whatever the files' dates say.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(strip $(3))'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON := flow/platform.tcl
+FLOOR_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) \
+    $(addprefix flow/$(1)/,settings.tcl floorplan.tcl macros.tcl pins.tcl)
+GRID_SCRIPTS = flow/grid.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/grid.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl
+
+# Layout stages of one level: $(1) level, $(2) folder, $(3) SDC, $(4) libraries,
+# $(5) macro LEFs, $(6) routing layers, $(7) picture scale in um a pixel
+define level_stages
+$(2)/floorplan.stamp: FORCE $(2)/synth.v
+	$$(call stamp,$$@,$(2)/synth.v $(3) $(call FLOOR_SCRIPTS,$(1)),$(4) $(5) $(6) $$(DONT_USE_CELLS) $$(THREADS) $$(PNR_VERSION))
+$(2)/floorplan.odb: $(2)/floorplan.stamp
+	rm -f $$@
+	LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(2)/synth.v SDC=$(3) LIBERTY_FILES="$(4)" MACRO_LEFS="$(5)" $(6) \
+	    $$(PNR) flow/floorplan.tcl 2>&1 | tee $(2)/floorplan.log
+
+$(2)/grid.stamp: FORCE $(2)/floorplan.odb
+	$$(call stamp,$$@,$(2)/floorplan.odb $(call GRID_SCRIPTS,$(1)),$(4) $(6) $$(THREADS) $$(PNR_VERSION))
+$(2)/grid.odb: $(2)/grid.stamp
+	rm -f $$@
+	LEVEL=$(1) BUILD_DIR=$(2) LIBERTY_FILES="$(4)" $(6) \
+	    $$(PNR) flow/grid.tcl 2>&1 | tee $(2)/grid.log
+
+$(2)/place.stamp: FORCE $(2)/grid.odb
+	$$(call stamp,$$@,$(2)/grid.odb $(3) $(call PLACE_SCRIPTS,$(1)),$(4) $(6) $$(THREADS) $$(PNR_VERSION))
+$(2)/placed.odb: $(2)/place.stamp
+	rm -f $$@ $(2)/placed.def
+	LEVEL=$(1) BUILD_DIR=$(2) SDC=$(3) LIBERTY_FILES="$(4)" $(6) \
+	    $$(PNR) flow/place.tcl 2>&1 | tee $(2)/place.log
+	test -s $(2)/placed.def
+
+$(2)/picture.stamp: FORCE $(2)/placed.odb
+	$$(call stamp,$$@,$(2)/placed.def flow/picture.tcl,$(5))
+$(2)/placed.png: $(2)/picture.stamp
+	rm -f $$@
+	LEVEL=$(1) BUILD_DIR=$(2) MACRO_LEFS="$(5)" PICTURE_RESOLUTION=$(7) QT_QPA_PLATFORM=offscreen \
+	    $$(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tee $(2)/picture.log
+endef
+
+SLICE_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLOCK_LAYER=M4
+TOP_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4
+
+# Slice
+$(SLICE_DIR)/synth.stamp: FORCE
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_CELL_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.stamp
+	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_RTL="$(SLICE_RTL)" \
+	    $(SYNTH) b2c_slice $(SLICE_SDC) $(SLICE_DIR) 2>&1 | tee $(SLICE_DIR)/synth.log
+
+$(eval $(call level_stages,b2c_slice,$(SLICE_DIR),$(SLICE_SDC),$(SLOW_CELL_LIBS) $(SRAM_LIBS),$(SRAM_LEFS),$(SLICE_LAYERS),0.05))
+
+# Slice views for the top
+# The abstract comes from the placed slice, and each corner's timing model is
+# written in a session of its own: with several corners loaded, a model would
+# take the slow corner's clock to output.
+$(SLICE_DIR)/abstract.stamp: FORCE $(SLICE_DIR)/placed.odb
+	$(call stamp,$@,$(SLICE_DIR)/placed.odb flow/abstract.tcl,$(PNR_VERSION))
+$(SLICE_DIR)/b2c_slice.lef: $(SLICE_DIR)/abstract.stamp
+	rm -f $@
+	BUILD_DIR=$(SLICE_DIR) $(PNR) flow/abstract.tcl 2>&1 | tee $(SLICE_DIR)/abstract.log
+
+$(SLICE_DIR)/model_%.stamp: FORCE $(SLICE_DIR)/placed.odb
+	$(call stamp,$@,$(SLICE_DIR)/placed.odb $(SLICE_SDC) flow/timing_model.tcl $(FLOW_COMMON),$(call cell_libs,$(call upper,$*)) $(SRAM_LIBS) $(PNR_VERSION))
+$(SLICE_DIR)/b2c_slice_%.lib: $(SLICE_DIR)/model_%.stamp
+	rm -f $@
+	LEVEL=b2c_slice BUILD_DIR=$(SLICE_DIR) SDC=$(SLICE_SDC) CORNER=$* \
+	    LIBERTY_FILES="$(call cell_libs,$(call upper,$*)) $(SRAM_LIBS)" $(SLICE_LAYERS) \
+	    $(PNR) flow/timing_model.tcl 2>&1 | tee $(SLICE_DIR)/model_$*.log
+
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+.PRECIOUS: $(SLICE_DIR)/model_%.stamp $(SLICE_DIR)/b2c_slice_%.lib
+
+# Top
+# The top reads the slice as a hardened block: its abstract LEF and its model.
+SLICE_VIEWS := $(SLICE_DIR)/b2c_slice.lef $(foreach corner,ss tt ff,$(SLICE_DIR)/b2c_slice_$(corner).lib)
+TOP_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_DIR)/b2c_slice_ss.lib
+TOP_MACRO_LEFS := $(SRAM_LEFS) $(SLICE_DIR)/b2c_slice.lef
+
+$(TOP_DIR)/synth.stamp: FORCE $(SLICE_VIEWS)
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_VIEWS),$(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_RTL="$(TOP_RTL)" \
+	    $(SYNTH) b2c_top $(TOP_SDC) $(TOP_DIR) 2>&1 | tee $(TOP_DIR)/synth.log
+
+$(eval $(call level_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_LAYERS),0.25))
+
+# Targets
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test ci picture clean FORCE
+
+synth-slice: $(SLICE_DIR)/synth.v
+floorplan-slice: $(SLICE_DIR)/grid.odb
+place-slice: $(SLICE_DIR)/placed.odb
+abstract-slice: $(SLICE_VIEWS)
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/grid.odb
+place-top: $(TOP_DIR)/placed.odb
+picture: $(SLICE_DIR)/placed.png $(TOP_DIR)/placed.png
+
+# Equivalence of the placed slice with its RTL
+equiv-slice: $(SLICE_DIR)/placed.odb
+	$(equiv_slice)
+
+early: $(SLICE_DIR)/placed.odb $(TOP_DIR)/synth.v
+	$(SIGNOFF) run signoff/b2c_slice.toml --early $(SLICE_DIR)/placed.def --out $(BUILD)/signoff/b2c_slice.early
+	$(SIGNOFF) run signoff/b2c_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/b2c_top.early
+
+check-floorplan: $(SLICE_DIR)/placed.odb
+	LEVEL=b2c_slice DEF=$(SLICE_DIR)/placed.def MACRO_LEFS="$(SRAM_LEFS)" $(SLICE_LAYERS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP_DIR)/placed.odb
+	LEVEL=b2c_top DEF=$(TOP_DIR)/placed.def MACRO_LEFS="$(TOP_MACRO_LEFS)" $(TOP_LAYERS) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Testbench
+# Each line of tb/files.f is passed to the Verilator build as it stands.
+TEST_DIR := $(BUILD)/test
+test:
+	test -f tb/files.f
+	rm -rf $(TEST_DIR)
+	$(VERILATE) --binary --timing -Wno-fatal -f tb/files.f -Mdir $(TEST_DIR) -o bench
+	$(TEST_DIR)/bench | tee $(TEST_DIR)/bench.log
+	grep -q '^BENCH PASS' $(TEST_DIR)/bench.log
+	! grep -q 'BENCH FAIL' $(TEST_DIR)/bench.log
+
+# Continuous integration, in this order
+# A check of our own that fails stays open while signoff/pending lists it under
+# its own key, as sign-off treats its pending rows, and a listed check that
+# passes fails, so that its row is removed.
+define own_check
+	@if $(MAKE) $(1); then \
+	    if grep -q '^$(2)[[:space:]]' signoff/pending; then \
+	        echo "$(2) passes but is still listed in signoff/pending"; exit 1; \
+	    fi; \
+	elif grep -q '^$(2)[[:space:]]' signoff/pending; then \
+	    echo "$(2) OPEN: $$(grep '^$(2)[[:space:]]' signoff/pending)"; \
+	else \
+	    exit 1; \
+	fi
+endef
+
+ci:
+	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench --out $(BUILD)/signoff/b2c_slice.ci
+	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench --out $(BUILD)/signoff/b2c_top.ci
+	$(MAKE) place-slice
+	$(MAKE) equiv-slice
+	$(MAKE) early
+	$(call own_check,check-floorplan,check_floorplan)
+
+clean:
+	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TEST_DIR)
+
+FORCE:

@@ -1,0 +1,34 @@
+# Converter top settings, by stage
+
+# Floorplan
+# The outline follows the utilization target over the top's cells, its SRAMs
+# and the eight slices, at the aspect ratio of the plan. Channels between the
+# slices are at most 12 um, and each symbol-buffer column has the slice pitch.
+set utilization 0.52
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_halo 2.0
+set tap_distance 25
+set slice_channel 10.8
+set slice_south_gap 2.16
+set band_gap 8.64
+set pair_gap 4.32
+set north_gap 4.32
+set column_edge_gap 1.08
+
+# Macro roles, from the instance names of the RTL
+# The database escapes the brackets of generate names (gen_lane\[3\]).
+set deskew_pattern {^gen_lane\\\[(\d)\\\]\.u_deskew\.}
+set symbol_pattern {^gen_lane\\\[(\d)\\\]\.u_symbol_port\.gen_buffer\\\[(\d)\\\]\.}
+set weight_pattern {^u_weight_bank\.gen_bank\\\[(\d)\\\]\.}
+
+# Pins
+set vertical_layers {M5}
+set horizontal_layers {M4}
+
+# Scan
+# Chains 0 to 31 pass through the slices, so only four are the top's own.
+set scan_chains {32 33 34 35}
+
+# Placement
+set place_density 0.60

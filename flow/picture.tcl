@@ -1,0 +1,12 @@
+# Layout picture of a placed level
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(BUILD_DIR)/placed.def
+
+# Supply straps would hide the cells at this scale
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(BUILD_DIR)/placed.png

@@ -1,0 +1,45 @@
+# Placement stage: global placement, scan chains, detailed placement
+
+read_db $::env(BUILD_DIR)/grid.odb
+source flow/platform.tcl
+source flow/$::env(LEVEL)/settings.tcl
+read_sdc $::env(SDC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# Supplies of the cells added here
+global_connect
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins on no net, such as [lrange $unconnected 0 4]"
+}
+
+# Reports
+estimate_parasitics -placement
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+report_checks -path_delay max -fields {slew cap fanout} > $report_dir/place_setup.txt
+report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end >> $report_dir/place_setup.txt
+report_worst_slack -max -digits 1 > $report_dir/place_summary.txt
+report_tns -digits 1 >> $report_dir/place_summary.txt
+report_design_area >> $report_dir/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout > $report_dir/place_limits.txt
+report_cell_usage > $report_dir/place_cells.txt
+
+write_db $::env(BUILD_DIR)/placed.odb
+write_def $::env(BUILD_DIR)/placed.def
