@@ -367,7 +367,9 @@ module b2c_lane_rx (
     end
 
     // Register bus
-    // Every lane register is read-only, so a write to one is refused.
+    // Every lane register is read-only, so a write to one is refused. The
+    // address comes from the ring domain, so the read registers load only with
+    // the request, which follows the request synchronizer.
     wire        reg_known = (reg_addr[11:4] == 8'd0) & (reg_addr[1:0] == 2'd0);
     wire [31:0] reg_value = (reg_addr[3:2] == 2'd0) ? frames
                           : (reg_addr[3:2] == 2'd1) ? fcs_errors
@@ -381,8 +383,10 @@ module b2c_lane_rx (
             reg_status <= 2'd0;
         end else begin
             reg_ack <= reg_req;
-            reg_rdata <= (reg_known & ~reg_write) ? reg_value : 32'd0;
-            reg_status <= ~reg_known ? 2'd3 : (reg_write ? 2'd1 : 2'd0);
+            if (reg_req) begin
+                reg_rdata <= (reg_known & ~reg_write) ? reg_value : 32'd0;
+                reg_status <= ~reg_known ? 2'd3 : (reg_write ? 2'd1 : 2'd0);
+            end
         end
     end
 

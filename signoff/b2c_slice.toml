@@ -1,0 +1,118 @@
+include = "signoff/b2c_slice.limits.toml"
+design = "designs/b2c_slice.json"
+
+[files]
+synth = "build/b2c_slice/synth.v"
+def = "build/b2c_slice/final.def"
+gds = "build/b2c_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/b2c_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/b2c_slice.shift.sdc"]
+
+# SRAMs
+# The top's symbol buffers are listed too, because the bench runs the slice
+# inside the whole top.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+
+# Port budgets
+# Lane data are timed against the lane clock at the pin, as at the top.
+[[timing.port]]
+name = ["lane_data*", "lane_ctrl*"]
+modes = ["func"]
+input_ns = [0.15, 1.0]
+against = "pin"
+
+# Core ports are registered on both sides and leave about 620 ps inside.
+[[timing.port]]
+name = ["core_rst_n", "bcast_*", "sbuf_rd_data*", "slot_start"]
+modes = ["func"]
+input_ns = [0.03, 0.30]
+
+[[timing.port]]
+name = ["beam_*", "sbuf_rd_en", "sbuf_rd_addr*", "sbuf_wr_*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["cpri_rst_n", "cpri_start"]
+modes = ["func"]
+input_ns = [0.03, 2.0]
+
+[[timing.port]]
+name = ["cpri_iq*", "cpri_valid"]
+modes = ["func"]
+output_ns = [-0.2, 2.5]
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_in_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+# In the shift mode every data port runs on scan_clk.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+modes = ["func"]
+reason = "the asynchronous lane reset, released by the lane reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.wr_gray*", "u_ingress_fifo.rd_gray*", "u_egress_fifo.wr_gray*", "u_egress_fifo.rd_gray*"]
+reason = "Gray pointers of the two FIFOs, each bit from its launch register straight into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_q*", "u_egress_fifo.cpri_rst_q*", "u_lane_reset.stage2*"]
+reason = "each FIFO flushes both ends while either side is in reset, with the other side's reset synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.*handshake.req_level*", "u_ring_node.*handshake.ack_level*"]
+reason = "request and acknowledge levels of the ring handshakes into the core, CPRI and lane domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.g_entry*", "u_egress_fifo.entries*"]
+reason = "FIFO entries, read only once the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet*", "u_ring_node.*handshake.rdata_hold*", "u_ring_node.*handshake.status_hold*"]
+reason = "the address, data and answer of a ring access stay held while the handshake levels cross"

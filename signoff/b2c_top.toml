@@ -1,0 +1,70 @@
+include = "signoff/b2c_top.limits.toml"
+design = "designs/b2c_top.json"
+
+[files]
+synth = "build/b2c_top/synth.v"
+def = "build/b2c_top/final.def"
+gds = "build/b2c_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/b2c_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/b2c_top.shift.sdc"]
+
+# SRAMs and the hardened slice
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "b2c_slice"
+lef = "build/b2c_slice/b2c_slice.lef"
+gds = "build/b2c_slice/final.gds"
+lib = { slow = "build/b2c_slice/b2c_slice_ss.lib", typical = "build/b2c_slice/b2c_slice_tt.lib", fast = "build/b2c_slice/b2c_slice_ff.lib" }
+
+[power]
+macro_mw.fakeram7_256x256 = 4.0
+macro_mw.fakeram_256x64 = 2.0
+
+# Port budgets of the shift mode, where every data port runs on scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cpri_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous domain resets, each released by the reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+modes = ["func"]
+reason = "each lane reset goes unchanged to its slice, whose own run checks the lane reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slot_timing.strobe_toggle*", "u_ring_node.*handshake.req_level*", "u_ring_node.*handshake.ack_level*"]
+reason = "the slot strobe toggle into cpri_clk, and the request and acknowledge levels of the ring handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet*", "u_ring_node.*handshake.rdata_hold*", "u_ring_node.*handshake.status_hold*"]
+reason = "the address, data and answer of a ring access stay held while the handshake levels cross"
