@@ -243,11 +243,8 @@ corrupted header can't replace samples that passed. When a frame ends with a
 passing FCS its pending words become present; when it fails, only the words it
 wrote are cleared.
 
-The slot timing counts core cycles from 0 to 531,249 and wraps by itself. Each
-``slot_strobe`` loads the count with ``STROBE_PHASE``, so the strobe may mark any
-point of the slot (0, the default, marks its start). A slot begins whenever the
-count passes 0, so the first slot after a strobe with a phase other than 0 is
-the rest of the current one.
+The slot timing counts core cycles from 0 to 531,249. Each ``slot_strobe``
+restarts the count at 0, and without a strobe the count wraps by itself.
 
 Symbol ``s`` is released only if it is uplink in the TDD pattern. Pattern slot 0
 is the slot of the first strobe after the core reset. Its subcarrier
@@ -447,7 +444,6 @@ Address          Name          Reset  Function
 ``1008``         OUT_START     0      core-side stream start after the slot start (0 to 524,287)
 ``100C``         TDD_PERIOD    1      TDD pattern length in slots (1 to 16)
 ``1010``         SLOT_COUNT    RO     slots seen since reset
-``1014``         STROBE_PHASE  0      slot cycle that ``slot_strobe`` marks (0 to 531,249)
 ``1040 + 4i``    UL_MASK_i     3FFF   uplink symbols of pattern slot i (bit s for symbol s), i = 0 to 15
 ``1080 + 4b``    WROW_b        0      staging row: weight for beam b, b = 0 to 7
 ``10A0``         WROW_ADDR     --     write: bits 7:0 = ``8g + a`` stores the staging row there in
