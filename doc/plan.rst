@@ -97,7 +97,7 @@ Time from a symbol's nominal start to its first output sample:
 
 * the release ends ``REL_OFFSET`` + 26,208 cycles (pace 16) or + 37,674 (pace 23)
   after the symbol starts,
-* the transform finishes within 3,000 cycles of the last input sample,
+* the transform finishes within 6,500 cycles of the last input sample,
 * the output must start after that, and
 * it must not lag so far that the next symbol in the same set overwrites words
   it has not read yet.
@@ -116,15 +116,21 @@ symbol, 2 us of beam skew, lanes at +100 and -100 ppm) and gives the range of
 output latency, counted from ``REL_OFFSET`` after a symbol's nominal start to its
 first output sample, that keeps both rules:
 
-==========  ===============  ===============
+==========  ===============  ================
 REL_PACE    lowest (cycles)  highest (cycles)
-==========  ===============  ===============
-16          29,805           47,491
-23          41,267           48,730
-==========  ===============  ===============
+==========  ===============  ================
+16          33,305           47,491
+23          44,767           48,730
+==========  ===============  ================
 
 Without the swapped map the range at pace 23 is empty: the model then reports a
-word of symbol 2 written 2,655 cycles before symbol 0's output has read it.
+word of symbol 2 written before symbol 0's output has read it.
+
+The 6,500-cycle bound sets the transform engine's width. A symbol needs 12,288
+twiddle products, about 10,400 of them non-trivial, and 16,384 radix-8 outputs.
+Two complex multiplier lanes and a radix-8 stage that gives four outputs a cycle
+finish a symbol 6,301 cycles after its last input sample at either pace, where
+eight lanes would take 2,707 cycles for nearly three times the cells.
 
 Clocks and modes
 ----------------

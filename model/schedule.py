@@ -7,7 +7,7 @@ We take these bounds for the parts that the RTL has not fixed yet:
   weighted sample is written to the buffers, as a read-modify-write, 4 to 44
   cycles after the release.
 * The transform of a symbol starts after its last input write and has
-  written every word of the symbol within X_MAX = 3,000 cycles of that write.
+  written every word of the symbol within X_MAX = 6,500 cycles of that write.
   Any word may be written at any time in that window.
 * The output stream reads one word per 8 samples, in stream order, the
   prefix words twice. A word is read at most 560 cycles before its first
@@ -46,7 +46,7 @@ from timing import (CORE_PERIOD_NS, FFT_SIZE, SLOT_CORE_CYCLES, SUBCARRIERS, SYM
                     sample_core_cycle, symbol_first_sample)
 from transform import input_word, output_word, physical_word
 
-X_MAX = 3000
+X_MAX = 6500
 BROADCAST_LATENCY = 4
 WRITE_LATENCY_MAX = 40
 READ_LEAD_MAX = 560

@@ -67,14 +67,17 @@ module b2c_twiddle_rom #(
 
     // Octant and angle within it
     wire [2:0] octant = index[11:9];
+    // With EVEN set, the low bit of the angle is always zero and goes unused
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0] angle = octant[0] ? (10'd512 - {1'b0, index[8:0]}) : {1'b0, index[8:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg [2:0] octant_q;
-    reg [9:0] angle_q;
+    reg [9:EVEN] angle_q;
 
     always @(posedge clk) begin
         octant_q <= octant;
-        angle_q <= angle;
+        angle_q <= angle[9:EVEN];
     end
 
     // First octant

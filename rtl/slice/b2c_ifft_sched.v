@@ -1,11 +1,9 @@
-// Symbol-buffer scheduler of the transform: set states, input writes, passes and port arbitration.
-// The input writes each weighted sample into its word as a read-modify-write.
-// When a set's input is complete the transform runs pass 1 (two-stage T64 per
-// column, 41 cycles per two columns) and the two sub-passes of pass 2 (frames of
-// 10 cycles, eight transform reads and writes each). The timing of every
-// transform read and write is fixed, and the block order keeps a transform read
-// and a transform write in one cycle in different buffers. Input and output
-// reads and input writes take the remaining cycles.
+// Symbol-buffer scheduler of the transform: set states, input writes, the transform's runs and port arbitration.
+// Each weighted sample is written into its word as a read-modify-write. When a
+// set's input is complete, the transform makes two runs over it on fixed
+// schedules: pass 1 at one word per four cycles and pass 2 (both sub-passes)
+// at one word per two. Input and output reads and input writes take the port
+// cycles that the run leaves free.
 module b2c_ifft_sched (
     input              clk,
     input              rst_n,
@@ -20,23 +18,27 @@ module b2c_ifft_sched (
     output reg [9:0]   rd_addr,
     output reg         wr_en,
     output reg [9:0]   wr_addr,
-    output             wr_load_transform,
-    output             wr_load_merge,
+    output             write_engine,
 
     // Input merge
-    output             merge_load,
     output reg [2:0]   merge_slot,
     output reg [31:0]  merge_sample,
-    output     [7:0]   fill_mask,
+    output reg [7:0]   merge_keep,
 
     // Engine
-    output             in_shift,
-    output             stage_from_out,
-    output             stage_w4096,
-    output     [2:0]   stage_factor,
-    output     [5:0]   stage_column,
-    output             out_shift,
-    output     [1:0]   out_source,
+    output reg         in_step,
+    output reg         in_restart,
+    output reg         in_insert,
+    output reg         out_step,
+    output reg         out_restart,
+    output reg         out_insert,
+    output reg         radix_half,
+    output reg [3:0]   lane_a_source,
+    output reg [3:0]   lane_b_source,
+    output reg [11:0]  lane_a_index,
+    output reg [11:0]  lane_b_index,
+    output reg [7:0]   word_load,
+    output reg         word_from_lanes,
 
     // Output reads
     input              out_rd_req,
@@ -58,27 +60,28 @@ module b2c_ifft_sched (
     localparam [1:0] STATE_TRANSFORM = 2'd2;
     localparam [1:0] STATE_DONE = 2'd3;
 
-    localparam [2:0] PHASE_IDLE = 3'd0;
-    localparam [2:0] PHASE_PASS1 = 3'd1;
-    localparam [2:0] PHASE_SUB1 = 3'd2;
-    localparam [2:0] PHASE_SUB2 = 3'd3;
-    localparam [2:0] PHASE_WAIT = 3'd4;
-
-    localparam [1:0] KIND_P1_FIRST = 2'd0;
-    localparam [1:0] KIND_P1_SECOND = 2'd1;
-    localparam [1:0] KIND_SUB1 = 2'd2;
-    localparam [1:0] KIND_SUB2 = 2'd3;
-
     localparam [1:0] SOURCE_NONE = 2'd0;
     localparam [1:0] SOURCE_TRANSFORM = 2'd1;
     localparam [1:0] SOURCE_INPUT = 2'd2;
     localparam [1:0] SOURCE_OUTPUT = 2'd3;
 
+    localparam [1:0] RUN_IDLE = 2'd0;
+    localparam [1:0] RUN_FIRST = 2'd1;
+    localparam [1:0] RUN_SECOND = 2'd2;
+
+    localparam [1:0] FROM_RADIX = 2'd0;
+    localparam [1:0] FROM_TURN = 2'd1;
+    localparam [1:0] FROM_OUT_CHAIN = 2'd2;
+    localparam [1:0] FROM_IN_CHAIN = 2'd3;
+
     localparam [11:0] LAST_SUBCARRIER = 12'd3275;
     localparam [11:0] BIN_OFFSET = 12'd2458;
-    localparam [3:0]  QUEUE_DEPTH = 4'd8;
-    localparam [4:0]  WRITE_SETTLE = 5'd16;
+    localparam [2:0]  QUEUE_DEPTH = 3'd4;
     localparam [4:0]  OUTPUT_PATIENCE = 5'd20;
+
+    // Last cycle of each run: the last write of the block schedule
+    localparam signed [14:0] FIRST_RUN_END = 15'sd4169;
+    localparam signed [14:0] SECOND_RUN_END = 15'sd2119;
 
     // Physical port address of a logical word
     function [9:0] word_address;
@@ -95,7 +98,7 @@ module b2c_ifft_sched (
         end
     endfunction
 
-    // Bins outside the carrier in a word of pass 1: k2 = 8 row + slot, k1 = column
+    // Slots of an input word that hold carrier bins: k2 = 8 row + slot, k1 = column
     function [7:0] carrier_mask;
         input [2:0] row;
         input [5:0] column;
@@ -107,6 +110,78 @@ module b2c_ifft_sched (
                 carrier_mask[slot] = !((k2 >= 6'd26 && k2 <= 6'd37)
                                        || (k2 == 6'd25 && column >= 6'd38)
                                        || (k2 == 6'd38 && column <= 6'd25));
+            end
+        end
+    endfunction
+
+    // Read of a run at cycle x: {valid, block, word}. The first run reads 128
+    // blocks, one word per four cycles; the second reads 130 blocks, one word
+    // per two cycles, and leaves blocks 64 and 65 out so that the twiddle lanes
+    // finish the first sub-pass before they start the second.
+    function [11:0] read_plan;
+        input               pass2;
+        input signed [14:0] x;
+        reg                 valid;
+        reg [7:0]           block;
+        reg [2:0]           word;
+        begin
+            if (pass2) begin
+                block = x[11:4];
+                word = x[3:1];
+                valid = (x >= 0) && !x[0] && (x[14:4] < 11'd130) && (block != 8'd64) && (block != 8'd65);
+            end else begin
+                block = x[12:5];
+                word = x[4:2];
+                valid = (x >= 0) && (x[1:0] == 2'd0) && (x[14:5] < 10'd128);
+            end
+            read_plan = {valid, block, word};
+        end
+    endfunction
+
+    // Write of a run at cycle x: the same block and word as the read 46 cycles
+    // (pass 1, first half), 77 cycles (pass 1, second half) or 41 cycles (pass 2)
+    // earlier, to the same address
+    function [11:0] write_plan;
+        input               pass2;
+        input signed [14:0] x;
+        reg signed [14:0]   early;
+        reg signed [14:0]   late;
+        reg [11:0]          plan_early;
+        reg [11:0]          plan_late;
+        begin
+            if (pass2) begin
+                write_plan = read_plan(1'b1, x - 15'sd41);
+            end else begin
+                early = x - 15'sd46;
+                late = x - 15'sd77;
+                plan_early = read_plan(1'b0, early);
+                plan_late = read_plan(1'b0, late);
+                if (plan_early[11] && !plan_early[9]) begin
+                    write_plan = plan_early;
+                end else if (plan_late[11] && plan_late[9]) begin
+                    write_plan = plan_late;
+                end else begin
+                    write_plan = 12'd0;
+                end
+            end
+        end
+    endfunction
+
+    // Logical word of a block: pass 1 blocks are columns, the first 64 of
+    // pass 2 are (row, q) with words 8i + q, the last 64 (row, m) with words 8m + q
+    function [8:0] block_word;
+        input       pass2;
+        input [7:0] block;
+        input [2:0] word;
+        reg [5:0]   late_block;
+        begin
+            late_block = block[5:0] - 6'd2;
+            if (!pass2) begin
+                block_word = {word, block[5:0]};
+            end else if (block < 8'd64) begin
+                block_word = {block[5:3], word, block[2:0]};
+            end else begin
+                block_word = {late_block[5:3], late_block[2:0], word};
             end
         end
     endfunction
@@ -130,9 +205,27 @@ module b2c_ifft_sched (
     reg [3:0] input_symbol;
     reg       last_set;
 
-    wire [3:0]  tag_symbol = wt_tag[15:12];
-    wire [11:0] tag_subcarrier = wt_tag[11:0];
-    wire        tag_valid = wt_valid & (tag_subcarrier <= LAST_SUBCARRIER);
+    // Weighted samples are registered before they are decoded
+    reg         sample_valid;
+    reg  [31:0] sample;
+    reg  [15:0] tag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sample_valid <= 1'b0;
+        end else begin
+            sample_valid <= wt_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        sample <= wt_sample;
+        tag <= wt_tag;
+    end
+
+    wire [3:0]  tag_symbol = tag[15:12];
+    wire [11:0] tag_subcarrier = tag[11:0];
+    wire        tag_valid = sample_valid & (tag_subcarrier <= LAST_SUBCARRIER);
     wire        tag_first = tag_valid & (tag_subcarrier == 12'd0);
     wire        start_set = ~last_set;
     wire        start_ok = tag_first & (state[start_set] != STATE_TRANSFORM);
@@ -144,413 +237,300 @@ module b2c_ifft_sched (
     wire [9:0]  sample_address = word_address(sample_set, sample_swapped, sample_bin[11:9], sample_bin[5:0]);
 
     // Input queue
-    reg  [9:0]  queue_address [0:7];
-    reg  [2:0]  queue_slot [0:7];
-    reg  [31:0] queue_sample [0:7];
-    reg  [7:0]  queue_last;
-    reg  [2:0]  queue_head;
-    reg  [2:0]  queue_tail;
-    reg  [3:0]  queue_count;
+    reg  [9:0]  queue_address [0:3];
+    reg  [2:0]  queue_slot [0:3];
+    reg  [31:0] queue_sample [0:3];
+    reg  [7:0]  queue_keep [0:3];
+    reg  [3:0]  queue_last;
+    reg  [1:0]  queue_head;
+    reg  [1:0]  queue_tail;
+    reg  [2:0]  queue_count;
 
     wire        queue_push = sample_ok & (queue_count != QUEUE_DEPTH);
     wire        queue_pop;
     wire [9:0]  head_address = queue_address[queue_head];
 
-    // Transform control
-    reg [2:0] phase;
-    reg [2:0] next_phase;
-    reg       work_set;
-    reg       work_swapped;
-    reg [5:0] pair;
-    reg [5:0] pair_cycle;
-    reg [3:0] frame_cycle;
-    reg [6:0] frame_index;
-    reg       frame_active;
-    reg [4:0] settle;
-    reg [1:0] pass_kind;
+    // Runs
+    reg  [1:0]         run;
+    reg  signed [14:0] cycle;
+    reg                work_set;
+    reg                work_swapped;
 
-    // Block order: types A A B B B A repeat, so blocks three apart differ in the buffer bit
-    reg  [2:0] order_step;
-    reg  [4:0] order_a;
-    reg  [4:0] order_b;
-    reg  [5:0] fill_id;
-    reg  [6:0] fill_count;
+    wire               second = run == RUN_SECOND;
+    wire signed [14:0] next = cycle + 15'sd1;
+    wire               running = run != RUN_IDLE;
 
-    wire       order_type = (order_step == 3'd2) | (order_step == 3'd3) | (order_step == 3'd4);
-    wire [4:0] order_count = order_type ? order_b : order_a;
-    wire       order_high = (pass_kind != KIND_P1_FIRST) & ~work_swapped;
-    wire [5:0] order_id = order_high ? {order_type, order_count} :
-                                       {order_count[4:2], order_type, order_count[1:0]};
+    // Transform accesses of the next cycle, and the write five cycles later
+    wire [11:0] read_next = read_plan(second, next);
+    wire [11:0] write_next = write_plan(second, next);
+    // Only the valid bit of this plan is needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0] write_soon = write_plan(second, next + 15'sd5);
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    // Events of the next edge: transform read and the group that follows it five cycles later
-    reg        ev_in_shift;
-    reg        ev_token;
-    reg        ev_flush;
-    reg        ev_from_out;
-    reg [1:0]  ev_kind;
-    reg [2:0]  ev_group;
-    reg        ev_fill;
-    reg [5:0]  ev_fill_id;
+    wire        transform_read = running & read_next[11];
+    wire        transform_write = running & write_next[11];
+    wire        transform_write_soon = running & write_soon[11];
 
-    reg        next_in_shift;
-    reg        next_token;
-    reg        next_flush;
-    reg        next_from_out;
-    reg [1:0]  next_kind;
-    reg [2:0]  next_group;
-    reg        next_fill;
-    reg        next_fill_start;
-    reg [5:0]  next_fill_id;
+    wire [8:0]  read_word = block_word(second, read_next[10:3], read_next[2:0]);
+    wire [8:0]  write_word = block_word(second, write_next[10:3], write_next[2:0]);
+    wire [9:0]  read_address = word_address(work_set, work_swapped, read_word[8:6], read_word[5:0]);
+    wire [9:0]  write_address = word_address(work_set, work_swapped, write_word[8:6], write_word[5:0]);
 
-    // Fills run by windows of eight words, while blocks are left
-    wire fill_window = (next_group == 3'd0) ? (fill_count != 7'd64) : ev_fill;
+    // Corner turn steps: the input turn takes word s at the end of cycle
+    // R s + 4, and the output turn takes radix column g at the end of cycle
+    // R (g + 7) + 8 + R / 2, for 8 B + 7 steps each
+    wire signed [14:0] in_time = next - 15'sd4;
+    wire signed [14:0] out_time = next - (second ? 15'sd23 : 15'sd38);
+
+    wire in_step_next = running & (in_time >= 0)
+                        & (second ? (!in_time[0] && in_time[14:1] <= 14'd1046)
+                                  : (in_time[1:0] == 2'd0 && in_time[14:2] <= 13'd1030));
+    wire out_step_next = running & (out_time >= 0)
+                         & (second ? (!out_time[0] && out_time[14:1] <= 14'd1046)
+                                   : (out_time[1:0] == 2'd0 && out_time[14:2] <= 13'd1030));
+
+    // Radix-8 halves: a column stays on the input turn for R cycles from
+    // cycle 5 of its step, half 0 first
+    wire [1:0] radix_phase = next[1:0] - 2'd1;
+    wire       radix_half_next = second ? radix_phase[0] : radix_phase[1];
+
+    // Products put back in pass 2, at every step of the output turn up to 530
+    // and of the input turn from 531 to 1,043: the first two lanes of a delay
+    // take the products of the tap three steps before, the other two those of
+    // four steps before. Both ranges reach into the unused blocks 64 and 65 or
+    // past the last block, and no further.
+    wire signed [14:0] out_insert_time = next - 15'sd23;
+    wire signed [14:0] in_insert_time = next - 15'sd4;
+
+    wire out_insert_next = second & (out_insert_time >= 0) & !out_insert_time[0]
+                           & (out_insert_time[14:1] <= 14'd530);
+    wire in_insert_next = second & (in_insert_time >= 0) & !in_insert_time[0]
+                          & (in_insert_time[14:1] >= 14'd531) & (in_insert_time[14:1] <= 14'd1043);
+
+    // Lane samples at cycle L. Pass 1: radix outputs of column g from
+    // L = 4 g + 36, then words of the output turn from L = 4 g + 67, one pair a
+    // cycle. Pass 2: output delay taps of step t at L = 2 t + 24 and 25, then
+    // input delay taps of word s at L = 2 s + 5 and 6.
+    localparam [2:0] LANES_IDLE = 3'd0;
+    localparam [2:0] LANES_RADIX = 3'd1;
+    localparam [2:0] LANES_TURN = 3'd2;
+    localparam [2:0] LANES_OUT_CHAIN = 3'd3;
+    localparam [2:0] LANES_IN_CHAIN = 3'd4;
+
+    // {kind, position within the word or step, time from the first sample}
+    function [17:0] lane_plan;
+        input               pass2;
+        input signed [14:0] x;
+        reg signed [14:0]   column_time;
+        reg signed [14:0]   turn_time;
+        reg signed [14:0]   chain_out_time;
+        reg signed [14:0]   chain_in_time;
+        begin
+            column_time = x - 15'sd36;
+            turn_time = x - 15'sd67;
+            chain_out_time = x - 15'sd24;
+            chain_in_time = x - 15'sd5;
+            lane_plan = {LANES_IDLE, 15'd0};
+            if (!pass2) begin
+                if (column_time >= 0 && column_time[14:11] == 4'd0) begin
+                    lane_plan = {LANES_RADIX, column_time};
+                end else if (turn_time >= 0 && turn_time[14:11] == 4'd1) begin
+                    lane_plan = {LANES_TURN, turn_time};
+                end
+            end else begin
+                if (chain_out_time >= 0 && chain_out_time[14:1] <= 14'd514) begin
+                    lane_plan = {LANES_OUT_CHAIN, chain_out_time};
+                end else if (chain_in_time >= 0 && chain_in_time[14:4] >= 11'd66 && chain_in_time[14:4] < 11'd130) begin
+                    lane_plan = {LANES_IN_CHAIN, chain_in_time};
+                end
+            end
+        end
+    endfunction
+
+    // Output words of a radix column in pass 1, lane A odd and lane B even
+    function [2:0] radix_output_a;
+        input [1:0] position;
+        begin
+            case (position)
+                2'd0: radix_output_a = 3'd1;
+                2'd1: radix_output_a = 3'd5;
+                2'd2: radix_output_a = 3'd3;
+                default: radix_output_a = 3'd7;
+            endcase
+        end
+    endfunction
+
+    function [2:0] radix_output_b;
+        input [1:0] position;
+        begin
+            case (position)
+                2'd0: radix_output_b = 3'd0;
+                2'd1: radix_output_b = 3'd4;
+                2'd2: radix_output_b = 3'd2;
+                default: radix_output_b = 3'd6;
+            endcase
+        end
+    endfunction
+
+    // W(q m, 64) as W(64 q m, 4096)
+    function [11:0] w64_index;
+        input [2:0] q;
+        input [2:0] m;
+        reg [5:0] product;
+        begin
+            product = q * m;
+            w64_index = {product, 6'd0};
+        end
+    endfunction
+
+    // Twiddle index of a lane sample: radix outputs W(q m, 64) of column q,
+    // output words W(n1 k1, 4096) with n1 = m + 8 r, output delay taps of step t
+    // W(q m, 64) with m = (t - k) mod 8 and q the block's, input delay taps of
+    // word s W(q m, 64) with q = s mod 8 and m the block's
+    function [23:0] lane_index;
+        input [2:0]  kind;
+        input [10:0] time_from;
+        reg [5:0]    k1;
+        reg [2:0]    r;
+        reg [1:0]    pair;
+        reg [5:0]    step;
+        reg [5:0]    step_a;
+        reg [5:0]    step_b;
+        reg [2:0]    late_block;
+        reg [11:0]   n1_a;
+        reg [11:0]   n1_b;
+        begin
+            pair = time_from[1:0];
+            k1 = time_from[10:5];
+            r = time_from[4:2];
+            step = time_from[6:1];
+            step_a = step - {4'd0, time_from[0], 1'b1};
+            step_b = step - {4'd0, time_from[0], 1'b0};
+            late_block = step[5:3] - 3'd2;
+            n1_a = {6'd0, r, pair, 1'b1};
+            n1_b = {6'd0, r, pair, 1'b0};
+            case (kind)
+                LANES_RADIX: lane_index = {w64_index(time_from[4:2], radix_output_a(pair)),
+                                           w64_index(time_from[4:2], radix_output_b(pair))};
+                LANES_TURN: lane_index = {n1_a * {6'd0, k1}, n1_b * {6'd0, k1}};
+                LANES_OUT_CHAIN: lane_index = {w64_index(step_a[5:3], step_a[2:0]), w64_index(step_b[5:3], step_b[2:0])};
+                LANES_IN_CHAIN: lane_index = {w64_index(step[2:0], late_block[2:0]), w64_index(step[2:0], late_block[2:0])};
+                default: lane_index = 24'd0;
+            endcase
+        end
+    endfunction
+
+    function [7:0] lane_source;
+        input [2:0] kind;
+        input [1:0] pair;
+        begin
+            case (kind)
+                LANES_RADIX: lane_source = {FROM_RADIX, 1'b0, pair[0], FROM_RADIX, 1'b0, pair[0]};
+                LANES_TURN: lane_source = {FROM_TURN, pair, FROM_TURN, pair};
+                LANES_OUT_CHAIN: lane_source = {FROM_OUT_CHAIN, 1'b0, pair[0], FROM_OUT_CHAIN, 1'b0, pair[0]};
+                default: lane_source = {FROM_IN_CHAIN, 1'b0, pair[0], FROM_IN_CHAIN, 1'b0, pair[0]};
+            endcase
+        end
+    endfunction
+
+    // Write word: pass 1 takes the products of a lane sample five cycles
+    // later; pass 2 takes whole words of the output turn at cycle 2 g + 39
+    wire signed [14:0] word_time = next - 15'sd39;
+
+    // Source, index and write slots each take only some fields of the plan
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [17:0] lane_now = lane_plan(second, next);
+    wire [17:0] lane_ahead = lane_plan(second, next + 15'sd2);
+    wire [17:0] lane_done = lane_plan(second, next - 15'sd5);
+    wire [11:0] word_plan = read_plan(1'b1, word_time);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [23:0] index_ahead = lane_index(lane_ahead[17:15], lane_ahead[10:0]);
+    wire        word_pass2 = second & (word_time >= 0) & !word_time[0] & word_plan[11];
+
+    reg  [7:0]  word_load_next;
+    reg         word_from_lanes_next;
+    reg  [2:0]  slot_a;
+    reg  [2:0]  slot_b;
 
     always @(*) begin
-        next_in_shift = 1'b0;
-        next_token = 1'b0;
-        next_flush = 1'b0;
-        next_from_out = 1'b0;
-        next_kind = pass_kind;
-        next_group = 3'd0;
-        next_fill = 1'b0;
-        next_fill_start = 1'b0;
-        next_fill_id = fill_id;
-        if (phase == PHASE_PASS1) begin
-            next_group = pair_cycle[2:0];
-            if (pair == 6'd0) begin
-                next_in_shift = 1'b1;
-                next_fill = fill_window;
-            end else if (pair == 6'd33) begin
-                next_token = 1'b1;
-                next_flush = 1'b1;
-            end else if (pair_cycle < 6'd16) begin
-                next_in_shift = 1'b1;
-                next_token = 1'b1;
-                next_kind = KIND_P1_FIRST;
-                next_fill = fill_window;
-            end else if (pair_cycle < 6'd32) begin
-                next_token = 1'b1;
-                next_from_out = 1'b1;
-                next_kind = KIND_P1_SECOND;
-            end
-        end else if ((phase == PHASE_SUB1 || phase == PHASE_SUB2) && frame_active && frame_cycle < 4'd8) begin
-            next_group = frame_cycle[2:0];
-            next_in_shift = frame_index <= 7'd64;
-            next_token = 1'b1;
-            next_flush = frame_index == 7'd65;
-            next_fill = fill_window;
-        end
-        if (next_fill && next_group == 3'd0) begin
-            next_fill_start = 1'b1;
-            next_fill_id = order_id;
+        word_load_next = 8'd0;
+        word_from_lanes_next = 1'b0;
+        slot_a = 3'd0;
+        slot_b = 3'd0;
+        if (running && !second && lane_done[17:15] == LANES_RADIX) begin
+            slot_a = radix_output_a(lane_done[1:0]);
+            slot_b = radix_output_b(lane_done[1:0]);
+            word_load_next = (8'd1 << slot_a) | (8'd1 << slot_b);
+            word_from_lanes_next = 1'b1;
+        end else if (running && !second && lane_done[17:15] == LANES_TURN) begin
+            slot_a = {lane_done[1:0], 1'b1};
+            slot_b = {lane_done[1:0], 1'b0};
+            word_load_next = (8'd1 << slot_a) | (8'd1 << slot_b);
+            word_from_lanes_next = 1'b1;
+        end else if (running && word_pass2) begin
+            word_load_next = 8'hff;
         end
     end
-
-    // Transform read address of the next edge
-    reg [2:0] fill_row;
-    reg [5:0] fill_column;
-
-    always @(*) begin
-        case (pass_kind)
-            KIND_P1_FIRST: begin
-                fill_row = next_group;
-                fill_column = next_fill_id;
-            end
-            KIND_SUB1: begin
-                fill_row = next_fill_id[5:3];
-                fill_column = {next_group, next_fill_id[2:0]};
-            end
-            default: begin
-                fill_row = next_fill_id[5:3];
-                fill_column = {next_fill_id[2:0], next_group};
-            end
-        endcase
-    end
-
-    wire [9:0] fill_address = word_address(work_set, work_swapped, fill_row, fill_column);
-
-    // Events five cycles on: input corner turn and radix-8 stage
-    reg        d_in_shift [1:4];
-    reg        d_token [1:4];
-    reg        d_flush [1:4];
-    reg        d_from_out [1:4];
-    reg [1:0]  d_kind [1:4];
-    reg [2:0]  d_group [1:4];
-    reg        d_fill [1:4];
-    reg [5:0]  d_fill_id [1:4];
-
-    integer stage;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            ev_in_shift <= 1'b0;
-            ev_token <= 1'b0;
-            ev_flush <= 1'b0;
-            ev_from_out <= 1'b0;
-            ev_kind <= 2'd0;
-            ev_group <= 3'd0;
-            ev_fill <= 1'b0;
-            ev_fill_id <= 6'd0;
-            for (stage = 1; stage <= 4; stage = stage + 1) begin
-                d_in_shift[stage] <= 1'b0;
-                d_token[stage] <= 1'b0;
-                d_flush[stage] <= 1'b0;
-                d_from_out[stage] <= 1'b0;
-                d_kind[stage] <= 2'd0;
-                d_group[stage] <= 3'd0;
-                d_fill[stage] <= 1'b0;
-                d_fill_id[stage] <= 6'd0;
-            end
+            in_step <= 1'b0;
+            in_restart <= 1'b0;
+            in_insert <= 1'b0;
+            out_step <= 1'b0;
+            out_restart <= 1'b0;
+            out_insert <= 1'b0;
+            radix_half <= 1'b0;
+            lane_a_source <= 4'd0;
+            lane_b_source <= 4'd0;
+            lane_a_index <= 12'd0;
+            lane_b_index <= 12'd0;
+            word_load <= 8'd0;
+            word_from_lanes <= 1'b0;
         end else begin
-            ev_in_shift <= next_in_shift;
-            ev_token <= next_token;
-            ev_flush <= next_flush;
-            ev_from_out <= next_from_out;
-            ev_kind <= next_kind;
-            ev_group <= next_group;
-            ev_fill <= next_fill;
-            ev_fill_id <= next_fill_id;
-            d_in_shift[1] <= ev_in_shift;
-            d_token[1] <= ev_token;
-            d_flush[1] <= ev_flush;
-            d_from_out[1] <= ev_from_out;
-            d_kind[1] <= ev_kind;
-            d_group[1] <= ev_group;
-            d_fill[1] <= ev_fill;
-            d_fill_id[1] <= ev_fill_id;
-            for (stage = 2; stage <= 4; stage = stage + 1) begin
-                d_in_shift[stage] <= d_in_shift[stage - 1];
-                d_token[stage] <= d_token[stage - 1];
-                d_flush[stage] <= d_flush[stage - 1];
-                d_from_out[stage] <= d_from_out[stage - 1];
-                d_kind[stage] <= d_kind[stage - 1];
-                d_group[stage] <= d_group[stage - 1];
-                d_fill[stage] <= d_fill[stage - 1];
-                d_fill_id[stage] <= d_fill_id[stage - 1];
-            end
+            in_step <= in_step_next;
+            in_restart <= running & (next == 15'sd0);
+            in_insert <= in_insert_next;
+            out_step <= out_step_next;
+            out_restart <= running & (next == 15'sd0);
+            out_insert <= out_insert_next;
+            radix_half <= radix_half_next;
+            {lane_a_source, lane_b_source} <= lane_source(lane_now[17:15], lane_now[1:0]);
+            {lane_a_index, lane_b_index} <= index_ahead;
+            word_load <= word_load_next;
+            word_from_lanes <= word_from_lanes_next;
         end
     end
 
-    // Blocks held by the input corner turn
-    reg       in_current_valid;
-    reg [5:0] in_current_id;
-    reg       in_drain_valid;
-    reg [5:0] in_drain_id;
-
-    wire       in_window_start = d_in_shift[4] & (d_group[4] == 3'd0);
-    wire       in_drained_valid = in_window_start ? in_current_valid : in_drain_valid;
-    wire [5:0] in_drained_id = in_window_start ? in_current_id : in_drain_id;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            in_current_valid <= 1'b0;
-            in_current_id <= 6'd0;
-            in_drain_valid <= 1'b0;
-            in_drain_id <= 6'd0;
-        end else if (in_window_start) begin
-            in_current_valid <= d_fill[4];
-            in_current_id <= d_fill_id[4];
-            in_drain_valid <= in_current_valid;
-            in_drain_id <= in_current_id;
-        end
-    end
-
-    assign in_shift = d_in_shift[4];
-    assign fill_mask = (d_kind[4] == KIND_P1_FIRST) ? carrier_mask(d_group[4], d_fill_id[4]) : 8'hff;
-
-    // Groups in the pipeline to the output corner turn
-    reg        tk_token [0:7];
-    reg        tk_valid [0:7];
-    reg [1:0]  tk_kind [0:7];
-    reg [2:0]  tk_group [0:7];
-    reg [5:0]  tk_id [0:7];
-
-    // Output corner turn: it shifts 4, 7 or 8 cycles after the group enters the radix-8 stage
-    reg        tap_token;
-    reg        tap_valid;
-    reg [1:0]  tap_kind;
-    reg [2:0]  tap_group;
-    reg [5:0]  tap_id;
-
-    always @(*) begin
-        case (pass_kind)
-            KIND_SUB2: begin
-                tap_token = tk_token[3];
-                tap_valid = tk_valid[3];
-                tap_kind = tk_kind[3];
-                tap_group = tk_group[3];
-                tap_id = tk_id[3];
-            end
-            KIND_SUB1: begin
-                tap_token = tk_token[6];
-                tap_valid = tk_valid[6];
-                tap_kind = tk_kind[6];
-                tap_group = tk_group[6];
-                tap_id = tk_id[6];
-            end
-            default: begin
-                tap_token = tk_token[7];
-                tap_valid = tk_valid[7];
-                tap_kind = tk_kind[7];
-                tap_group = tk_group[7];
-                tap_id = tk_id[7];
-            end
-        endcase
-    end
-
-    reg       out_current_valid;
-    reg [1:0] out_current_kind;
-    reg [5:0] out_current_id;
-    reg       out_drain_valid;
-    reg [1:0] out_drain_kind;
-    reg [5:0] out_drain_id;
-
-    wire       out_window_start = tap_token & (tap_group == 3'd0);
-    wire       out_drained_valid = out_window_start ? out_current_valid : out_drain_valid;
-    wire [1:0] out_drained_kind = out_window_start ? out_current_kind : out_drain_kind;
-    wire [5:0] out_drained_id = out_window_start ? out_current_id : out_drain_id;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            out_current_valid <= 1'b0;
-            out_current_kind <= 2'd0;
-            out_current_id <= 6'd0;
-            out_drain_valid <= 1'b0;
-            out_drain_kind <= 2'd0;
-            out_drain_id <= 6'd0;
-        end else if (out_window_start) begin
-            out_current_valid <= tap_valid;
-            out_current_kind <= tap_kind;
-            out_current_id <= tap_id;
-            out_drain_valid <= out_current_valid;
-            out_drain_kind <= out_current_kind;
-            out_drain_id <= out_current_id;
-        end
-    end
-
-    assign out_shift = tap_token;
-    assign out_source = (pass_kind == KIND_SUB2) ? 2'd2 :
-                        (pass_kind == KIND_SUB1) ? 2'd0 : 2'd1;
-
-    // Group entering the radix-8 stage
-    wire       stage_valid = d_token[4] & ~d_flush[4] & (d_from_out[4] ? out_drained_valid : in_drained_valid);
-    wire [5:0] stage_id = d_from_out[4] ? out_drained_id : in_drained_id;
-
-    assign stage_from_out = d_from_out[4];
-    assign stage_w4096 = d_kind[4] == KIND_P1_SECOND;
-    assign stage_factor = (d_kind[4] == KIND_SUB1) ? stage_id[2:0] : d_group[4];
-    assign stage_column = stage_id;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (stage = 0; stage <= 7; stage = stage + 1) begin
-                tk_token[stage] <= 1'b0;
-                tk_valid[stage] <= 1'b0;
-                tk_kind[stage] <= 2'd0;
-                tk_group[stage] <= 3'd0;
-                tk_id[stage] <= 6'd0;
-            end
-        end else begin
-            tk_token[0] <= d_token[4];
-            tk_valid[0] <= stage_valid;
-            tk_kind[0] <= d_kind[4];
-            tk_group[0] <= d_group[4];
-            tk_id[0] <= stage_id;
-            for (stage = 1; stage <= 7; stage = stage + 1) begin
-                tk_token[stage] <= tk_token[stage - 1];
-                tk_valid[stage] <= tk_valid[stage - 1];
-                tk_kind[stage] <= tk_kind[stage - 1];
-                tk_group[stage] <= tk_group[stage - 1];
-                tk_id[stage] <= tk_id[stage - 1];
-            end
-        end
-    end
-
-    // Transform write of the next edge
-    wire transform_write = tap_token & out_drained_valid & (out_drained_kind != KIND_P1_FIRST);
-
-    reg [2:0] drain_row;
-    reg [5:0] drain_column;
-    wire [2:0] rotated_group = tap_group + 3'd3;
-
-    always @(*) begin
-        case (out_drained_kind)
-            KIND_SUB1: begin
-                drain_row = out_drained_id[5:3];
-                drain_column = {tap_group, out_drained_id[2:0]};
-            end
-            KIND_SUB2: begin
-                drain_row = out_drained_id[5:3];
-                drain_column = {out_drained_id[2:0], rotated_group};
-            end
-            default: begin
-                drain_row = tap_group;
-                drain_column = out_drained_id;
-            end
-        endcase
-    end
-
-    wire [9:0] drain_address = word_address(work_set, work_swapped, drain_row, drain_column);
-
-    // Transform writes in the next cycles, from the events already issued. In
-    // pass 1 only the output shifts of the first and the fourth window of a pair
-    // drain second-stage results; in pass 2 every output shift may write.
-    wire       next_write = next_token & ((phase != PHASE_PASS1) | (pair_cycle < 6'd8)
-                                          | ((pair_cycle >= 6'd24) & (pair_cycle < 6'd32)));
-    reg [11:0] write_history;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            write_history <= 12'd0;
-        end else begin
-            write_history <= {write_history[10:0], next_write};
-        end
-    end
-
-    // A write at edge N + d comes from the event at N + d - 5 - L
-    reg [4:0] write_soon;
-
-    always @(*) begin
-        case (pass_kind)
-            KIND_SUB2: write_soon = write_history[7:3];
-            KIND_SUB1: write_soon = write_history[10:6];
-            default: write_soon = write_history[11:7];
-        endcase
-    end
-
-    // Input reads, merge and writes
+    // Input reads, merges and writes: a read takes a cycle with no transform
+    // read and no transform write five cycles later, when its merged word is
+    // written
     reg        in_flight;
-    reg [9:0]  flight_address;
     reg        flight_last;
-    reg        merge_valid;
-    reg [9:0]  merge_address;
-    reg        merge_last;
-
+    reg [9:0]  flight_address;
     reg [1:0]  read_source [0:3];
     reg [1:0]  data_source;
+    reg        input_write;
+    reg        input_write_last;
+    reg        input_write_set;
 
     wire merge_arrives = data_source == SOURCE_INPUT;
-    wire merge_free_soon;
 
-    wire input_write = merge_valid & ~transform_write
-                       & ~(next_fill & (fill_address[9:8] == merge_address[9:8]));
-    wire write_now = transform_write | input_write;
-    wire [9:0] write_address = transform_write ? drain_address : merge_address;
-
-    assign merge_free_soon = ~merge_valid | input_write | (write_soon != 5'b11111);
-
-    wire input_read = ~next_fill & (queue_count != 4'd0) & ~in_flight & merge_free_soon
-                      & ~(write_now & (write_address[9:8] == head_address[9:8]));
+    wire input_read = (queue_count != 3'd0) & ~in_flight & ~transform_read & ~transform_write_soon;
 
     reg  out_pending;
     reg  [4:0] out_wait;
-    wire output_read = ~next_fill & ~input_read & out_rd_req & ~out_pending
-                       & ~(write_now & (write_address[9:8] == out_rd_addr[9:8]));
+    wire output_ready = out_rd_req & ~out_pending & ~transform_read
+                        & ~(merge_arrives & (flight_address[9:8] == out_rd_addr[9:8]));
+    wire output_first = output_ready & (out_wait >= OUTPUT_PATIENCE);
+    wire input_read_now = input_read & ~output_first;
+    wire output_read = output_ready & ~input_read_now;
 
-    assign queue_pop = input_read;
-    assign wr_load_transform = transform_write;
-    assign wr_load_merge = input_write;
-    assign merge_load = merge_arrives;
+    assign queue_pop = input_read_now;
+    assign write_engine = transform_write;
+
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -567,11 +547,11 @@ module b2c_ifft_sched (
             out_rd_valid <= 1'b0;
             out_pending <= 1'b0;
         end else begin
-            rd_en <= next_fill | input_read | output_read;
-            if (next_fill) begin
-                rd_addr <= fill_address;
+            rd_en <= transform_read | input_read_now | output_read;
+            if (transform_read) begin
+                rd_addr <= read_address;
                 read_source[0] <= SOURCE_TRANSFORM;
-            end else if (input_read) begin
+            end else if (input_read_now) begin
                 rd_addr <= head_address;
                 read_source[0] <= SOURCE_INPUT;
             end else if (output_read) begin
@@ -584,9 +564,11 @@ module b2c_ifft_sched (
             read_source[2] <= read_source[1];
             read_source[3] <= read_source[2];
             data_source <= read_source[3];
-            wr_en <= write_now;
-            if (write_now) begin
+            wr_en <= transform_write | merge_arrives;
+            if (transform_write) begin
                 wr_addr <= write_address;
+            end else if (merge_arrives) begin
+                wr_addr <= flight_address;
             end
             out_rd_grant <= output_read;
             out_rd_valid <= read_source[3] == SOURCE_OUTPUT;
@@ -598,39 +580,38 @@ module b2c_ifft_sched (
         end
     end
 
+    // The merged word is written in the cycle after its data arrives
     always @(posedge clk) begin
         if (!rst_n) begin
             in_flight <= 1'b0;
             flight_address <= 10'd0;
             flight_last <= 1'b0;
-            merge_valid <= 1'b0;
-            merge_address <= 10'd0;
-            merge_last <= 1'b0;
-            merge_slot <= 3'd0;
-            merge_sample <= 32'd0;
+            input_write <= 1'b0;
+            input_write_last <= 1'b0;
+            input_write_set <= 1'b0;
         end else begin
-            if (input_read) begin
+            if (input_read_now) begin
                 in_flight <= 1'b1;
                 flight_address <= head_address;
                 flight_last <= queue_last[queue_head];
             end else if (merge_arrives) begin
                 in_flight <= 1'b0;
             end
-            if (merge_arrives) begin
-                merge_valid <= 1'b1;
-                merge_address <= flight_address;
-                merge_last <= flight_last;
-            end else if (input_write) begin
-                merge_valid <= 1'b0;
-            end
-            if (input_read) begin
-                merge_slot <= queue_slot[queue_head];
-                merge_sample <= queue_sample[queue_head];
-            end
+            input_write <= merge_arrives;
+            input_write_last <= merge_arrives & flight_last;
+            input_write_set <= flight_address[9];
         end
     end
 
-    // Output patience: a long wait in pass 2 leaves the next frame to the ports
+    always @(posedge clk) begin
+        if (input_read_now) begin
+            merge_slot <= queue_slot[queue_head];
+            merge_sample <= queue_sample[queue_head];
+            merge_keep <= queue_keep[queue_head];
+        end
+    end
+
+    // Output patience: after a long wait the output read goes before the input
     always @(posedge clk) begin
         if (!rst_n) begin
             out_wait <= 5'd0;
@@ -642,41 +623,41 @@ module b2c_ifft_sched (
     end
 
     // Queue
-    integer entry;
+    always @(posedge clk) begin
+        if (queue_push) begin
+            queue_address[queue_tail] <= sample_address;
+            queue_slot[queue_tail] <= sample_bin[8:6];
+            queue_sample[queue_tail] <= sample;
+            queue_keep[queue_tail] <= carrier_mask(sample_bin[11:9], sample_bin[5:0]);
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                queue_address[entry] <= 10'd0;
-                queue_slot[entry] <= 3'd0;
-                queue_sample[entry] <= 32'd0;
-            end
-            queue_last <= 8'd0;
-            queue_head <= 3'd0;
-            queue_tail <= 3'd0;
-            queue_count <= 4'd0;
+            queue_last <= 4'd0;
+            queue_head <= 2'd0;
+            queue_tail <= 2'd0;
+            queue_count <= 3'd0;
         end else begin
             if (queue_push) begin
-                queue_address[queue_tail] <= sample_address;
-                queue_slot[queue_tail] <= sample_bin[8:6];
-                queue_sample[queue_tail] <= wt_sample;
                 queue_last[queue_tail] <= sample_last;
-                queue_tail <= queue_tail + 3'd1;
+                queue_tail <= queue_tail + 2'd1;
             end
             if (queue_pop) begin
-                queue_head <= queue_head + 3'd1;
+                queue_head <= queue_head + 2'd1;
             end
-            queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
         end
     end
 
     // Set states and the start of a symbol
-    wire transform_start = (phase == PHASE_IDLE)
+    wire transform_start = (run == RUN_IDLE)
                            & ((state[0] == STATE_TRANSFORM) | (state[1] == STATE_TRANSFORM));
     wire transform_pick = (state[last_set] == STATE_TRANSFORM) & (state[~last_set] != STATE_TRANSFORM) ?
                           last_set : ~last_set;
-    wire transform_end;
-    wire closed_set = merge_address[9];
+    wire run_end = running & (cycle == (second ? SECOND_RUN_END : FIRST_RUN_END));
+    wire transform_end = run_end & second;
+    wire closed_set = input_write_set;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -693,7 +674,7 @@ module b2c_ifft_sched (
             input_symbol <= 4'd0;
             last_set <= 1'b1;
         end else begin
-            if (input_write && merge_last && state[closed_set] == STATE_INPUT && closing[closed_set]) begin
+            if (input_write_last && state[closed_set] == STATE_INPUT && closing[closed_set]) begin
                 state[closed_set] <= STATE_TRANSFORM;
                 closing[closed_set] <= 1'b0;
             end
@@ -723,129 +704,24 @@ module b2c_ifft_sched (
         end
     end
 
-    // Transform phases
-    always @(*) begin
-        next_phase = phase;
-        case (phase)
-            PHASE_IDLE: begin
-                if (transform_start) begin
-                    next_phase = PHASE_PASS1;
-                end
-            end
-            PHASE_PASS1: begin
-                if (pair == 6'd33 && pair_cycle == 6'd7) begin
-                    next_phase = PHASE_WAIT;
-                end
-            end
-            PHASE_SUB1, PHASE_SUB2: begin
-                if (frame_active && frame_index == 7'd65 && frame_cycle == 4'd9) begin
-                    next_phase = PHASE_WAIT;
-                end
-            end
-            default: begin
-                if (settle == WRITE_SETTLE) begin
-                    if (pass_kind == KIND_SUB2) begin
-                        next_phase = PHASE_IDLE;
-                    end else if (pass_kind == KIND_SUB1) begin
-                        next_phase = PHASE_SUB2;
-                    end else begin
-                        next_phase = PHASE_SUB1;
-                    end
-                end
-            end
-        endcase
-    end
-
-    assign transform_end = (phase == PHASE_WAIT) & (settle == WRITE_SETTLE) & (pass_kind == KIND_SUB2);
-
-    wire bubble = (queue_count >= 4'd2) | (out_rd_req & ~out_pending & (out_wait >= OUTPUT_PATIENCE));
-
+    // Runs
     always @(posedge clk) begin
         if (!rst_n) begin
-            phase <= PHASE_IDLE;
+            run <= RUN_IDLE;
+            cycle <= -15'sd1;
             work_set <= 1'b0;
             work_swapped <= 1'b0;
-            pass_kind <= KIND_P1_FIRST;
-            pair <= 6'd0;
-            pair_cycle <= 6'd0;
-            frame_cycle <= 4'd0;
-            frame_index <= 7'd0;
-            frame_active <= 1'b0;
-            settle <= 5'd0;
-            order_step <= 3'd0;
-            order_a <= 5'd0;
-            order_b <= 5'd0;
-            fill_id <= 6'd0;
-            fill_count <= 7'd0;
         end else begin
-            phase <= next_phase;
-            if (phase == PHASE_IDLE && transform_start) begin
+            if (transform_start) begin
+                run <= RUN_FIRST;
+                cycle <= -15'sd1;
                 work_set <= transform_pick;
                 work_swapped <= swapped[transform_pick];
-                pass_kind <= KIND_P1_FIRST;
-                pair <= 6'd0;
-                pair_cycle <= 6'd8;
-            end
-
-            // Pass 1 counters
-            // A pair may start late, which only moves the next pair's reads away
-            // from this pair's last writes; we use that to serve the input queue
-            if (phase == PHASE_PASS1) begin
-                if (pair_cycle == 6'd40 && bubble) begin
-                    pair_cycle <= 6'd40;
-                end else if ((pair == 6'd0 && pair_cycle == 6'd15) || pair_cycle == 6'd40) begin
-                    pair <= pair + 6'd1;
-                    pair_cycle <= 6'd0;
-                end else begin
-                    pair_cycle <= pair_cycle + 6'd1;
-                end
-            end
-
-            // Pass 2 frames
-            if (phase == PHASE_SUB1 || phase == PHASE_SUB2) begin
-                if (frame_cycle == 4'd9) begin
-                    frame_cycle <= 4'd0;
-                    frame_active <= ~bubble;
-                    if (frame_active) begin
-                        frame_index <= frame_index + 7'd1;
-                    end
-                end else begin
-                    frame_cycle <= frame_cycle + 4'd1;
-                end
-            end
-
-            // Settling of the last writes, then the next pass
-            if (phase == PHASE_WAIT) begin
-                settle <= settle + 5'd1;
-            end else begin
-                settle <= 5'd0;
-            end
-            if (phase == PHASE_WAIT && settle == WRITE_SETTLE) begin
-                frame_cycle <= 4'd0;
-                frame_index <= 7'd0;
-                frame_active <= 1'b1;
-                if (pass_kind == KIND_P1_FIRST) begin
-                    pass_kind <= KIND_SUB1;
-                end else if (pass_kind == KIND_SUB1) begin
-                    pass_kind <= KIND_SUB2;
-                end
-            end
-
-            // Block order
-            if (next_phase != phase) begin
-                order_step <= 3'd0;
-                order_a <= 5'd0;
-                order_b <= 5'd0;
-                fill_count <= 7'd0;
-            end else if (next_fill_start) begin
-                fill_id <= order_id;
-                fill_count <= fill_count + 7'd1;
-                order_step <= (order_step == 3'd5) ? 3'd0 : order_step + 3'd1;
-                if (order_type) begin
-                    order_b <= order_b + 5'd1;
-                end else begin
-                    order_a <= order_a + 5'd1;
-                end
+            end else if (run_end) begin
+                run <= second ? RUN_IDLE : RUN_SECOND;
+                cycle <= -15'sd1;
+            end else if (running) begin
+                cycle <= next;
             end
         end
     end
@@ -855,10 +731,10 @@ module b2c_ifft_sched (
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= (next_phase != PHASE_IDLE) | (phase != PHASE_IDLE)
+            busy <= running | transform_start | wt_valid | sample_valid
                     | (state[0] == STATE_TRANSFORM) | (state[1] == STATE_TRANSFORM)
-                    | queue_push | (queue_count > {3'd0, queue_pop})
-                    | in_flight | input_read | merge_valid | merge_arrives
+                    | queue_push | (queue_count > {2'd0, queue_pop})
+                    | in_flight | input_read_now | merge_arrives | input_write
                     | rd_en | (read_source[0] != SOURCE_NONE) | (read_source[1] != SOURCE_NONE)
                     | (read_source[2] != SOURCE_NONE) | (read_source[3] != SOURCE_NONE)
                     | (data_source != SOURCE_NONE) | out_pending | output_read | out_rd_valid | wr_en;

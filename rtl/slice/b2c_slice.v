@@ -329,6 +329,7 @@ module b2c_slice #(
     b2c_ifft u_ifft (
         .clk               (core_gated),
         .rst_n             (core_rst_q),
+        .test_mode         (test_mode),
         .wt_valid          (wt_valid),
         .wt_sample         (wt_sample),
         .wt_tag            (wt_tag),

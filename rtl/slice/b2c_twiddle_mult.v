@@ -1,17 +1,15 @@
 // Twiddle multiplier: sat16(rnd(x W, 15)) with the exact complex product.
-// Each real product is formed as two halves of the twiddle factor, the upper
-// byte signed and the lower byte unsigned. We add the upper and the lower
-// halves apart in the second cycle, and in the third only the part of the lower
-// sums above bit 8 joins the upper sums, which gives the same rounded value
-// because the upper sums have no bits below the rounding point. The output
-// follows the input registers by three cycles.
+// We use three real products, k1 = Wr (xi + xq), k2 = xi (Wq - Wr) and
+// k3 = xq (Wr + Wq), so the real part is k1 - k3 and the imaginary part k1 + k2.
+// Each product is split on its 17-bit operand into a low part of nine unsigned
+// bits and a high part of eight signed bits, which are summed apart and joined
+// in the last stage. The product follows the inputs by four cycles.
 module b2c_twiddle_mult (
     input              clk,
-    input              rst_n,
     input      [31:0]  sample,
     input      [15:0]  twiddle_re,
     input      [15:0]  twiddle_im,
-    output reg [31:0]  product
+    output     [31:0]  product
 );
 
     function signed [15:0] sat16;
@@ -27,97 +25,72 @@ module b2c_twiddle_mult (
         end
     endfunction
 
-    function signed [23:0] times_high;
-        input signed [15:0] a;
-        input signed [7:0]  b;
-        begin
-            times_high = a * b;
-        end
-    endfunction
+    wire signed [16:0] x_i = {sample[31], sample[31:16]};
+    wire signed [16:0] x_q = {sample[15], sample[15:0]};
+    wire signed [16:0] w_re = {twiddle_re[15], twiddle_re};
+    wire signed [16:0] w_im = {twiddle_im[15], twiddle_im};
 
-    function signed [24:0] times_low;
-        input signed [15:0] a;
-        input        [7:0]  b;
-        reg   signed [8:0]  b_signed;
-        begin
-            b_signed = {1'b0, b};
-            times_low = a * b_signed;
-        end
-    endfunction
-
-    wire signed [15:0] x_re = sample[31:16];
-    wire signed [15:0] x_im = sample[15:0];
-
-    // Half products
-    reg signed [23:0] re_re_high;
-    reg signed [24:0] re_re_low;
-    reg signed [23:0] im_im_high;
-    reg signed [24:0] im_im_low;
-    reg signed [23:0] re_im_high;
-    reg signed [24:0] re_im_low;
-    reg signed [23:0] im_re_high;
-    reg signed [24:0] im_re_low;
+    // Operands
+    reg signed [15:0] a_i;
+    reg signed [15:0] a_q;
+    reg signed [15:0] c_re;
+    reg signed [16:0] x_sum;
+    reg signed [16:0] w_diff;
+    reg signed [16:0] w_sum;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            re_re_high <= 24'sd0;
-            re_re_low <= 25'sd0;
-            im_im_high <= 24'sd0;
-            im_im_low <= 25'sd0;
-            re_im_high <= 24'sd0;
-            re_im_low <= 25'sd0;
-            im_re_high <= 24'sd0;
-            im_re_low <= 25'sd0;
-        end else begin
-            re_re_high <= times_high(x_re, twiddle_re[15:8]);
-            re_re_low <= times_low(x_re, twiddle_re[7:0]);
-            im_im_high <= times_high(x_im, twiddle_im[15:8]);
-            im_im_low <= times_low(x_im, twiddle_im[7:0]);
-            re_im_high <= times_high(x_re, twiddle_im[15:8]);
-            re_im_low <= times_low(x_re, twiddle_im[7:0]);
-            im_re_high <= times_high(x_im, twiddle_re[15:8]);
-            im_re_low <= times_low(x_im, twiddle_re[7:0]);
-        end
+        a_i <= sample[31:16];
+        a_q <= sample[15:0];
+        c_re <= twiddle_re;
+        x_sum <= x_i + x_q;
+        w_diff <= w_im - w_re;
+        w_sum <= w_re + w_im;
     end
 
-    // Upper and lower sums, with the rounding constant in the lower one. The
-    // bits below the rounding point are dropped by design.
+    // Low and high parts of the products
+    reg signed [25:0] k1_low;
+    reg signed [25:0] k2_low;
+    reg signed [25:0] k3_low;
+    reg signed [23:0] k1_high;
+    reg signed [23:0] k2_high;
+    reg signed [23:0] k3_high;
+
+    always @(posedge clk) begin
+        k1_low <= c_re * $signed({1'b0, x_sum[8:0]});
+        k2_low <= a_i * $signed({1'b0, w_diff[8:0]});
+        k3_low <= a_q * $signed({1'b0, w_sum[8:0]});
+        k1_high <= c_re * $signed(x_sum[16:9]);
+        k2_high <= a_i * $signed(w_diff[16:9]);
+        k3_high <= a_q * $signed(w_sum[16:9]);
+    end
+
+    // Sums of the parts, with the rounding constant in the low sums
+    reg signed [24:0] re_high;
+    reg signed [24:0] im_high;
+    reg signed [26:0] re_low;
+    reg signed [26:0] im_low;
+
+    always @(posedge clk) begin
+        re_high <= {k1_high[23], k1_high} - {k3_high[23], k3_high};
+        im_high <= {k1_high[23], k1_high} + {k2_high[23], k2_high};
+        re_low <= {k1_low[25], k1_low} - {k3_low[25], k3_low} + 27'sd16384;
+        im_low <= {k1_low[25], k1_low} + {k2_low[25], k2_low} + 27'sd16384;
+    end
+
+    // Joined sums; the bits below the rounding point are dropped by design
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [25:0] low_re = re_re_low - im_im_low;
-    wire signed [25:0] low_im = re_im_low + im_re_low;
-    wire signed [26:0] round_re = low_re + 27'sd16384;
-    wire signed [26:0] round_im = low_im + 27'sd16384;
-
-    reg signed [24:0] high_re;
-    reg signed [24:0] high_im;
-    reg signed [18:0] carry_re;
-    reg signed [18:0] carry_im;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            high_re <= 25'sd0;
-            high_im <= 25'sd0;
-            carry_re <= 19'sd0;
-            carry_im <= 19'sd0;
-        end else begin
-            high_re <= re_re_high - im_im_high;
-            high_im <= re_im_high + im_re_high;
-            carry_re <= round_re[26:8];
-            carry_im <= round_im[26:8];
-        end
-    end
-
-    // (high x 256 + low + 2^14) >> 15 = (high + (low + 2^14) >> 8) >> 7
-    wire signed [25:0] sum_re = {high_re[24], high_re} + {{7{carry_re[18]}}, carry_re};
-    wire signed [25:0] sum_im = {high_im[24], high_im} + {{7{carry_im[18]}}, carry_im};
+    wire signed [33:0] sum_re = {re_high, 9'd0} + {{7{re_low[26]}}, re_low};
+    wire signed [33:0] sum_im = {im_high, 9'd0} + {{7{im_low[26]}}, im_low};
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The product is held complemented, so that the flops' inverted outputs
+    // give the true value
+    reg [31:0] product_complement;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
-            product <= 32'd0;
-        end else begin
-            product <= {sat16(sum_re[25:7]), sat16(sum_im[25:7])};
-        end
+        product_complement <= ~{sat16(sum_re[33:15]), sat16(sum_im[33:15])};
     end
+
+    assign product = ~product_complement;
 
 endmodule
