@@ -1,5 +1,6 @@
 // Output stream of a slot: each symbol's cyclic prefix and its 4,096 time samples.
-// At slot_start we step through symbols 0 to 13. A symbol whose transform has
+// At slot_start we step through symbols 0 to 13, after the previous slot's
+// stream has ended. A symbol whose transform has
 // finished is read one word per eight samples through the transform's
 // scheduler (the prefix words twice) and sent sample by sample; any other
 // symbol is sent as one zero-symbol entry. The stream stops on eg_flush and
@@ -135,7 +136,22 @@ module b2c_cp_insert (
     wire symbol_due = slot_cycle >= symbol_start(symbol);
 
     wire last_word = in_body & (sample_index[11:3] == 9'd511);
-    wire restart = slot_start & ~eg_flush;
+
+    // A slot_start that comes while the previous slot is still streaming waits
+    // for its end. The stream leads the CPRI side only by the FIFO, so cutting
+    // it at the pulse would lose the previous slot's last samples.
+    reg  restart_pending;
+    wire restart = ~eg_flush & (step == STEP_IDLE) & (slot_start | restart_pending);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            restart_pending <= 1'b0;
+        end else if (eg_flush | restart) begin
+            restart_pending <= 1'b0;
+        end else if (slot_start) begin
+            restart_pending <= 1'b1;
+        end
+    end
 
     integer index;
 
