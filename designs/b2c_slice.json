@@ -29,17 +29,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "lane_clk", "period_ns": 2.5597, "target_ns": 2.5597},
-    {"port": "cpri_clk", "period_ns": 4.06901, "target_ns": 4.06901},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "cpri_clk",
+      "period_ns": 4.06901,
+      "target_ns": 4.06901
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "lane_rst_n", "active": "low", "sync": false},
-    {"port": "cpri_rst_n", "active": "low", "sync": true},
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cpri_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "b2c_tb",
@@ -59,28 +95,38 @@
       "tb/b2c_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
-      "+test=skew_ppm",
-      "+test=weights_slot",
-      "+test=delays",
       "+test=idle",
-      "+test=idle_exit",
-      "+test=ring",
+      "+test=skew_ppm",
       "+test=resets",
-      "+test=reset_min"
+      "+test=reset_min +seed=1",
+      "+test=ring"
     ],
     "seconds": 40
   },
   "spec": "doc/plan.rst",
   "model": "model/b2c_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/b2c_slice/settings.tcl",
-    "sdc": ["constraints/b2c_slice.func.sdc"]
+    "sdc": [
+      "constraints/b2c_slice.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_vector_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_vector_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,4 +1,9 @@
 // Broadcast pipeline: release register to the slice edges in three stages
+//
+// The data stages alternate in polarity: the centre and edge registers hold the
+// complement. The library's flops have only a QN output, so each stage then
+// takes the previous one's QN and the edge drives the slices from its QN,
+// with no inverter on any of the 273 bits.
 module b2c_broadcast (
     input              clk,
     input              rst_n,
@@ -22,7 +27,7 @@ module b2c_broadcast (
 
     b2c_clock_gate u_centre_gate (
         .clk         (clk),
-        .enable      (release_valid | ~rst_n),
+        .enable      (release_valid),
         .test_enable (test_mode),
         .gated_clk   (centre_clk)
     );
@@ -36,15 +41,9 @@ module b2c_broadcast (
     end
 
     always @(posedge centre_clk) begin
-        if (!rst_n) begin
-            centre_kind <= 1'b0;
-            centre_tag <= 16'd0;
-            centre_data <= 256'd0;
-        end else begin
-            centre_kind <= release_kind;
-            centre_tag <= release_tag;
-            centre_data <= release_data;
-        end
+        centre_kind <= ~release_kind;
+        centre_tag <= ~release_tag;
+        centre_data <= ~release_data;
     end
 
     // Stage 2: one copy for each half of the slice row
@@ -64,7 +63,7 @@ module b2c_broadcast (
 
             b2c_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (centre_valid | ~rst_n),
+                .enable      (centre_valid),
                 .test_enable (test_mode),
                 .gated_clk   (gated_clk)
             );
@@ -78,15 +77,9 @@ module b2c_broadcast (
             end
 
             always @(posedge gated_clk) begin
-                if (!rst_n) begin
-                    kind <= 1'b0;
-                    tag <= 16'd0;
-                    data <= 256'd0;
-                end else begin
-                    kind <= centre_kind;
-                    tag <= centre_tag;
-                    data <= centre_data;
-                end
+                kind <= ~centre_kind;
+                tag <= ~centre_tag;
+                data <= ~centre_data;
             end
 
             assign half_valid[half] = valid;
@@ -108,7 +101,7 @@ module b2c_broadcast (
 
             b2c_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (half_valid[pair / 2] | ~rst_n),
+                .enable      (half_valid[pair / 2]),
                 .test_enable (test_mode),
                 .gated_clk   (gated_clk)
             );
@@ -122,21 +115,15 @@ module b2c_broadcast (
             end
 
             always @(posedge gated_clk) begin
-                if (!rst_n) begin
-                    kind <= 1'b0;
-                    tag <= 16'd0;
-                    data <= 256'd0;
-                end else begin
-                    kind <= half_kind[pair / 2];
-                    tag <= half_tag[16 * (pair / 2) +: 16];
-                    data <= half_data[256 * (pair / 2) +: 256];
-                end
+                kind <= ~half_kind[pair / 2];
+                tag <= ~half_tag[16 * (pair / 2) +: 16];
+                data <= ~half_data[256 * (pair / 2) +: 256];
             end
 
             assign bcast_valid[2 * pair +: 2] = {2{valid}};
-            assign bcast_kind[2 * pair +: 2] = {2{kind}};
-            assign bcast_tag[32 * pair +: 32] = {2{tag}};
-            assign bcast_data[512 * pair +: 512] = {2{data}};
+            assign bcast_kind[2 * pair +: 2] = {2{~kind}};
+            assign bcast_tag[32 * pair +: 32] = {2{~tag}};
+            assign bcast_data[512 * pair +: 512] = {2{~data}};
         end
     endgenerate
 

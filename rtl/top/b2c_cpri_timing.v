@@ -109,24 +109,25 @@ module b2c_cpri_timing (
     always @(posedge clk) begin
         if (!rst_n) begin
             bus_ack <= 1'b0;
-            bus_rdata <= 32'd0;
-            bus_status <= 2'd0;
         end else begin
             bus_ack <= bus_req;
-            if (hit_offset) begin
-                bus_rdata <= {15'd0, out_offset};
-            end else if (hit_errors) begin
-                bus_rdata <= strobe_errors;
-            end else begin
-                bus_rdata <= 32'd0;
-            end
-            if (~hit_offset & ~hit_errors) begin
-                bus_status <= 2'd3;
-            end else if (bus_write & hit_errors) begin
-                bus_status <= 2'd1;
-            end else begin
-                bus_status <= 2'd0;
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (hit_offset) begin
+            bus_rdata <= {15'd0, out_offset};
+        end else if (hit_errors) begin
+            bus_rdata <= strobe_errors;
+        end else begin
+            bus_rdata <= 32'd0;
+        end
+        if (~hit_offset & ~hit_errors) begin
+            bus_status <= 2'd3;
+        end else if (bus_write & hit_errors) begin
+            bus_status <= 2'd1;
+        end else begin
+            bus_status <= 2'd0;
         end
     end
 

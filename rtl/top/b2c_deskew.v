@@ -1,11 +1,11 @@
-// Deskew of one lane: window check, word state and release reads
+// Deskew of one lane: window check, word state, release reads and lane counters
 //
-// Each word from the slice gets its position p = 3,276 s + k and its memory
-// word, and is written only if it lies in the window ahead of the release point
-// q and its memory word is not present. A word is pending while its frame is in
-// progress, becomes present when the frame passes and is cleared when it fails.
-// A release read takes the memory port first, and the write of that cycle waits
-// one cycle in the hold register and is then checked against the advanced q.
+// A word from the slice is written when its position lies in the window ahead
+// of the release point and its memory word is not present. We keep no pending
+// bit per word. A frame's words are consecutive memory words, so the run it has
+// taken is a range, trimmed from below as the release passes and made present
+// in one step when the frame passes. A release read takes the memory port
+// first, and a beat that meets it waits a cycle in the hold register.
 module b2c_deskew (
     input             clk,
     input             rst_n,
@@ -16,33 +16,17 @@ module b2c_deskew (
     input             beam_end,
     input             beam_fcs_ok,
     input             request_valid,
-    input      [7:0]  request_word,
     input             request_send,
-    input      [15:0] release_position,
-    input      [7:0]  release_base,
-    output reg [63:0] read_word,
+    input      [7:0]  request_address,
+    input      [3:0]  release_symbol,
+    input      [10:0] release_word,
+    input      [7:0]  release_offset,
+    input      [7:0]  release_offset_next,
+    output     [63:0] read_word,
+    output reg        read_present,
     input      [1:0]  count_select,
-    output reg [31:0] count_value
+    output     [31:0] count_value
 );
-
-    // Two's complement of 45,352: a negative p - q lies in the window below this
-    localparam [16:0] WRAP_LIMIT      = 17'd85720;
-    localparam [15:0] LAST_SYMBOL_POS = 16'd42588;
-    localparam [7:0]  SLOT_WORDS      = 8'd148;
-
-    function [31:0] saturating_add;
-        input [31:0] value;
-        input [1:0]  step;
-        reg   [32:0] sum;
-        begin
-            sum = {1'b0, value} + {31'd0, step};
-            if (sum[32]) begin
-                saturating_add = 32'hFFFF_FFFF;
-            end else begin
-                saturating_add = sum[31:0];
-            end
-        end
-    endfunction
 
     // Boundary registers
     reg        in_valid;
@@ -54,7 +38,7 @@ module b2c_deskew (
 
     b2c_clock_gate u_in_gate (
         .clk         (clk),
-        .enable      (beam_valid | ~rst_n),
+        .enable      (beam_valid),
         .test_enable (test_mode),
         .gated_clk   (in_clk)
     );
@@ -65,299 +49,466 @@ module b2c_deskew (
             in_end <= 1'b0;
             in_fcs_ok <= 1'b0;
         end else begin
-            in_valid <= beam_valid;
+            in_valid <= beam_valid & ~beam_end;
             in_end <= beam_end;
             in_fcs_ok <= beam_fcs_ok;
         end
     end
 
     always @(posedge in_clk) begin
-        if (!rst_n) begin
-            in_tag <= 16'd0;
-            in_data <= 64'd0;
-        end else begin
-            in_tag <= beam_tag;
-            in_data <= beam_data;
-        end
+        in_tag <= beam_tag;
+        in_data <= beam_data;
     end
 
-    // Release request and release point, local copies
+    // Release point, local copies
+    //
+    // The symbol, word and offsets describe the next position to be released,
+    // so a read cycle already sees the window after its own read.
     reg        local_read;
     reg        local_send;
-    reg [7:0]  local_word;
-    reg [15:0] local_position;
-    reg [7:0]  local_base;
+    reg [7:0]  local_address;
+    reg [3:0]  local_symbol;
+    reg [10:0] local_word;
+    reg [7:0]  local_offset;
+    reg [7:0]  local_offset_next;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             local_read <= 1'b0;
             local_send <= 1'b0;
-            local_word <= 8'd0;
-            local_position <= 16'd0;
-            local_base <= 8'd0;
         end else begin
             local_read <= request_valid;
             local_send <= request_send;
-            local_word <= request_word;
-            local_position <= release_position;
-            local_base <= release_base;
         end
     end
-
-    // Position and memory word
-    reg        entry_write;
-    reg        entry_end;
-    reg        entry_fcs_ok;
-    reg        entry_tag_ok;
-    reg [15:0] entry_position;
-    reg [7:0]  entry_word;
-    reg [63:0] entry_data;
-    wire       entry_clk;
-
-    wire [15:0] in_position = {12'd0, in_tag[15:12]} * 16'd3276 + {4'd0, in_tag[11:0]};
-    wire        in_tag_ok   = (in_tag[15:12] <= 4'd13) & (in_tag[11:0] <= 12'd3275);
-
-    // Symbol 0 words that arrive while the release is in symbol 13 belong to the next slot
-    wire next_slot = (in_tag[15:12] == 4'd0) & (local_position >= LAST_SYMBOL_POS);
-
-    // 1,638 words a symbol, modulo 256
-    wire [7:0] symbol_words = in_tag[15:12] * 8'd102;
-    wire [7:0] in_word      = symbol_words + in_tag[8:1] + local_base + (next_slot ? SLOT_WORDS : 8'd0);
-
-    b2c_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (in_valid | ~rst_n),
-        .test_enable (test_mode),
-        .gated_clk   (entry_clk)
-    );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            entry_write <= 1'b0;
-            entry_end <= 1'b0;
-            entry_fcs_ok <= 1'b0;
-        end else begin
-            entry_write <= in_valid;
-            entry_end <= in_end;
-            entry_fcs_ok <= in_fcs_ok;
-        end
+        local_address <= request_address;
+        local_symbol <= release_symbol;
+        local_word <= release_word;
+        local_offset <= release_offset;
+        local_offset_next <= release_offset_next;
     end
 
-    always @(posedge entry_clk) begin
-        if (!rst_n) begin
-            entry_tag_ok <= 1'b0;
-            entry_position <= 16'd0;
-            entry_word <= 8'd0;
-            entry_data <= 64'd0;
-        end else begin
-            entry_tag_ok <= in_tag_ok;
-            entry_position <= in_position;
-            entry_word <= in_word;
-            entry_data <= in_data;
-        end
-    end
-
-    // Port arbitration: the release read first, then the held word, then the new one
+    // Beat arbitration: the release read first, then the held beat, then the new one
     //
-    // A read that finds a word still held and a new one arriving drops the new
-    // one and counts it as dropped. Reads are at least 16 cycles apart, so this
-    // takes 16 or more back-to-back words from the slice.
-    reg        held_write;
-    reg        held_end;
-    reg        held_fcs_ok;
-    reg        held_tag_ok;
-    reg [15:0] held_position;
-    reg [7:0]  held_word;
-    reg [63:0] held_data;
+    // A beat that arrives while the read holds the port and the hold register is
+    // full is lost. An end marker is never lost. It replaces a held word, which
+    // counts as dropped, or, behind a held end, it belongs to a frame without
+    // words and only its FCS result counts.
+    reg        hold_valid;
+    reg        hold_end;
+    reg        hold_fcs_ok;
+    reg [15:0] hold_tag;
+    reg [7:0]  hold_address;
+    reg [63:0] hold_complement;
+    wire       hold_clk;
 
-    wire entry_beat = entry_write | entry_end;
-    wire held_beat  = held_write | held_end;
-    wire take_hold  = ~local_read & held_beat;
-    wire take_entry = ~local_read & ~held_beat & entry_beat;
-    wire to_hold    = entry_beat & (local_read ? ~held_beat : held_beat);
-    wire overflow   = local_read & held_beat & entry_beat;
+    wire in_beat       = in_valid | in_end;
+    wire hold_beat     = hold_valid | hold_end;
+    wire take_hold     = ~local_read & hold_beat;
+    wire take_beat     = ~local_read & (hold_beat | in_beat);
+    wire overflow      = local_read & hold_beat & in_beat;
+    wire lost_word     = overflow & in_valid;
+    wire replaced_word = overflow & in_end & hold_valid;
+    wire merged_end    = overflow & in_end & hold_end;
+    wire park          = in_beat & (local_read ? ~hold_beat : hold_beat) | replaced_word;
 
-    wire        chosen_write    = take_hold ? held_write : (take_entry & entry_write);
-    wire        chosen_end      = take_hold ? held_end : (take_entry & entry_end);
-    wire        chosen_fcs_ok   = take_hold ? held_fcs_ok : entry_fcs_ok;
-    wire        chosen_tag_ok   = take_hold ? held_tag_ok : entry_tag_ok;
-    wire [15:0] chosen_position = take_hold ? held_position : entry_position;
-    wire [63:0] chosen_data     = take_hold ? held_data : entry_data;
-    wire [7:0]  chosen_word     = take_hold ? held_word : entry_word;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            held_write <= 1'b0;
-            held_end <= 1'b0;
-            held_fcs_ok <= 1'b0;
-            held_tag_ok <= 1'b0;
-            held_position <= 16'd0;
-            held_word <= 8'd0;
-            held_data <= 64'd0;
-        end else if (to_hold) begin
-            held_write <= entry_write;
-            held_end <= entry_end;
-            held_fcs_ok <= entry_fcs_ok;
-            held_tag_ok <= entry_tag_ok;
-            held_position <= entry_position;
-            held_word <= entry_word;
-            held_data <= entry_data;
-        end else if (take_hold) begin
-            held_write <= 1'b0;
-            held_end <= 1'b0;
-        end
-    end
-
-    // Window, present and pending checks
-    reg [255:0] pending;
-    reg [255:0] present;
-
-    wire [16:0] window_diff  = {1'b0, chosen_position} - {1'b0, local_position};
-    wire        window_ahead = ~window_diff[16] & (window_diff[15:9] == 7'd0);
-    wire        window_wrap  = window_diff[16] & (window_diff < WRAP_LIMIT);
-    wire        in_window    = chosen_tag_ok & (window_ahead | window_wrap);
-    wire [7:0]  state_word   = local_read ? local_word : chosen_word;
-    wire        word_present = present[state_word];
-
-    wire accept   = chosen_write & in_window & ~word_present;
-    wire refuse   = chosen_write & in_window & word_present;
-    wire drop     = chosen_write & ~in_window;
-    wire end_pass = chosen_end & chosen_fcs_ok;
-    wire end_fail = chosen_end & ~chosen_fcs_ok;
-    wire absent   = local_read & local_send & ~word_present;
-
-    wire [255:0] clear_mask = local_read ? (256'd1 << local_word) : 256'd0;
-    wire [255:0] set_mask   = accept ? (256'd1 << chosen_word) : 256'd0;
-    wire [255:0] written    = pending | set_mask;
-
-    wire state_clk;
-
-    b2c_clock_gate u_state_gate (
+    b2c_clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (local_read | held_beat | entry_beat | ~rst_n),
+        .enable      (park & in_valid),
         .test_enable (test_mode),
-        .gated_clk   (state_clk)
+        .gated_clk   (hold_clk)
     );
 
-    always @(posedge state_clk) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
-            pending <= 256'd0;
-            present <= 256'd0;
-        end else begin
-            pending <= ~clear_mask & (chosen_end ? 256'd0 : written);
-            present <= ~clear_mask & (present | (end_pass ? written : 256'd0));
+            hold_valid <= 1'b0;
+            hold_end <= 1'b0;
+            hold_fcs_ok <= 1'b0;
+        end else if (park) begin
+            hold_valid <= in_valid;
+            hold_end <= in_end;
+            hold_fcs_ok <= in_fcs_ok;
+        end else if (take_hold) begin
+            hold_valid <= 1'b0;
+            hold_end <= 1'b0;
         end
     end
 
-    // Memory port registers
-    reg        sram_enable;
-    reg        sram_write;
-    reg [7:0]  sram_address;
-    reg [63:0] sram_wdata;
-    wire [63:0] sram_rdata;
+    always @(posedge hold_clk) begin
+        hold_tag <= in_tag;
+        hold_address <= in_address;
+        hold_complement <= ~in_data;
+    end
+
+    wire        beat_word   = hold_beat ? hold_valid : in_valid;
+    wire        beat_end    = hold_beat ? hold_end : in_end;
+    wire        beat_fcs_ok = hold_beat ? hold_fcs_ok : in_fcs_ok;
+    wire [15:0] beat_tag    = hold_beat ? hold_tag : in_tag;
+    wire [63:0] beat_data   = hold_beat ? ~hold_complement : in_data;
+    wire        word_step   = take_beat & beat_word;
+    wire        end_step    = take_beat & beat_end;
+
+    // Window and memory word
+    //
+    // Only the release symbol and the one after it can lie in the 512 positions
+    // ahead of the release point, so the window is two word comparisons. The
+    // memory word adds the word number to an offset that stays fixed across a
+    // symbol, and the symbol after symbol 13 is symbol 0 of the next slot. A
+    // position's memory word never changes, so a parked beat keeps the one
+    // found on arrival, while its window is checked again when it is taken.
+    wire [3:0]  symbol_after = (local_symbol == 4'd13) ? 4'd0 : local_symbol + 4'd1;
+    wire [3:0]  beat_symbol  = beat_tag[15:12];
+    wire [10:0] beat_number  = beat_tag[11:1];
+    wire        odd_unused   = beat_tag[0];
+    wire [11:0] word_diff    = {1'b0, beat_number} - {1'b0, local_word};
+    wire        same_symbol  = (beat_symbol == local_symbol);
+    wire        after_symbol = (beat_symbol == symbol_after);
+
+    // A word of the release symbol lies 0 to 255 words ahead, and one of the next symbol has a number at least 1,383 below
+    wire ahead_same  = ~word_diff[11] & (word_diff[10:8] == 3'd0) & (beat_number <= 11'd1637);
+    wire ahead_after = word_diff[11] & (word_diff <= 12'd2713);
+    wire in_window   = same_symbol & ahead_same | after_symbol & ahead_after;
+    wire at_release  = same_symbol & (word_diff == 12'd0);
+
+    wire [7:0] address_same  = local_offset + in_tag[8:1];
+    wire [7:0] address_after = local_offset_next + in_tag[8:1];
+    wire [7:0] in_address    = (in_tag[15:12] == local_symbol) ? address_same : address_after;
+    wire [7:0] beat_address  = hold_beat ? hold_address : in_address;
+    wire [7:0] port_address  = local_read ? local_address : beat_address;
+
+    // Present bits, 16 groups of 16
+    //
+    // Each group has its own clock gate, and a bit takes only a shared set line
+    // and a shared clear line for its place in the group. A read clears its bit.
+    // A passing frame sets its range: the group of its first word through the
+    // set lines, the groups it fills through a flag per group, and the group of
+    // its last word in the next cycle without a read. A read in a flagged group
+    // turns the flag back into bits. Reads, commits and that second step never
+    // share a cycle, because the next commit needs a word of the next frame,
+    // which comes no earlier than the second step.
+    wire [255:0] present;
+    reg  [15:0]  group_full;
+    reg          finish_high;
+    reg          run_open;
+    reg          run_any;
+    reg          run_broken;
+    reg [7:0]    run_low;
+    reg [7:0]    run_high;
+
+    wire commit      = end_step & beat_fcs_ok & run_any;
+    wire finish_step = finish_high & ~local_read;
+
+    wire [3:0]  low_group   = run_low[7:4];
+    wire [3:0]  high_group  = run_high[7:4];
+    wire        range_wraps = (run_low > run_high);
+    wire        same_group  = (low_group == high_group);
+    wire [15:0] from_low    = 16'hFFFF << run_low[3:0];
+    wire [15:0] to_high     = 16'hFFFF >> (4'd15 - run_high[3:0]);
+    wire [15:0] above_low   = 16'hFFFE << low_group;
+    wire [15:0] below_high  = ~(16'hFFFF << high_group);
+    wire [15:0] interior    = range_wraps ? (above_low | below_high) : (above_low & below_high);
+    wire [15:0] read_hit    = {16{local_read}} & (16'd1 << local_address[7:4]);
+    wire [15:0] first_mask  = ~same_group ? from_low : (range_wraps ? (from_low | to_high) : (from_low & to_high));
+    wire [15:0] clear_line  = {16{~rst_n}} | ({16{local_read}} & (16'd1 << local_address[3:0]));
+    wire [15:0] set_line    = commit ? first_mask
+                            : (finish_step ? to_high : {16{local_read & group_full[local_address[7:4]]}});
+    wire [15:0] group_load  = read_hit | ({16{commit}} & (16'd1 << low_group))
+                            | ({16{finish_step}} & (16'd1 << high_group)) | {16{~rst_n}};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            sram_enable <= 1'b0;
-            sram_write <= 1'b0;
-            sram_address <= 8'd0;
-            sram_wdata <= 64'd0;
+            group_full <= 16'd0;
+            finish_high <= 1'b0;
         end else begin
-            sram_enable <= (local_read & local_send) | accept;
-            sram_write <= accept;
-            sram_address <= state_word;
-            if (accept) begin
-                sram_wdata <= chosen_data;
+            group_full <= ~read_hit & (group_full | ({16{commit}} & interior));
+            finish_high <= (commit & ~same_group) | (finish_high & local_read);
+        end
+    end
+
+    genvar group;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : gen_group
+            reg [15:0] bits;
+            wire       gated_clk;
+
+            b2c_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (group_load[group]),
+                .test_enable (test_mode),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                bits <= ~clear_line & (bits | set_line);
+            end
+
+            assign present[16 * group +: 16] = bits;
+        end
+    endgenerate
+
+    wire [3:0] port_group   = port_address[7:4];
+    wire       high_pending = finish_high & (port_group == high_group) & (port_address[3:0] <= run_high[3:0]);
+    wire       word_present = present[port_address] | group_full[port_group] | high_pending;
+
+    // Word decision and the frame's run
+    //
+    // The run starts at the frame's first accepted word and grows by one memory
+    // word a beat, and refused words inside it are already present. Once a word of
+    // an open run is dropped, the rest of the frame is dropped too, because a
+    // gap in the range can't be told apart from written words when it passes.
+    // A word lost to an overflow needs no mark of its own, because the word
+    // after it no longer follows the run and ends it.
+
+    // A word at the release point continues the run only if the whole run has
+    // been released, since otherwise it lies 255 words behind the run's last.
+    wire run_follows = (beat_address == run_high + 8'd1) & ~(at_release & run_any);
+    wire word_drop   = run_broken | ~in_window | (run_open & ~run_follows);
+    wire accept      = word_step & ~word_drop & ~word_present;
+    wire refuse      = word_step & ~word_drop & word_present;
+    wire drop        = word_step & word_drop;
+    wire run_grow    = word_step & ~word_drop & (run_open | ~word_present);
+    wire open_after  = run_open | run_grow;
+    wire trim        = local_read & run_any & (local_address == run_low);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            run_open <= 1'b0;
+            run_any <= 1'b0;
+            run_broken <= 1'b0;
+        end else begin
+            if (end_step) begin
+                run_open <= 1'b0;
+                run_any <= 1'b0;
+                run_broken <= 1'b0;
+            end else begin
+                run_open <= open_after;
+                if (run_grow) begin
+                    run_any <= 1'b1;
+                end else if (trim & (run_low == run_high)) begin
+                    run_any <= 1'b0;
+                end
+                if (drop & run_open) begin
+                    run_broken <= 1'b1;
+                end
             end
         end
     end
 
-    b2c_sram_256x64 u_sram (
-        .clk        (clk),
-        .enable     (sram_enable),
-        .write      (sram_write),
-        .address    (sram_address),
-        .write_data (sram_wdata),
-        .read_data  (sram_rdata)
+    // The bounds load without waiting for the present bit, because a word that
+    // does not grow the run leaves it closed or empty, where they are not used.
+    always @(posedge clk) begin
+        if (word_step & (~run_open | ~word_drop)) begin
+            run_high <= beat_address;
+        end
+        if (word_step & ~run_any) begin
+            run_low <= beat_address;
+        end else if (trim) begin
+            run_low <= run_low + 8'd1;
+        end
+    end
+
+    // Memory port registers
+    //
+    // The memory holds each word complemented, and its request registers keep
+    // the complement of their request. The library's flops have only a QN
+    // output, so these registers and the read register need no inverters.
+    reg        sram_idle;
+    reg        sram_reading;
+    reg [7:0]  sram_address_complement;
+    reg [63:0] sram_wdata;
+    wire       wdata_clk;
+    wire [63:0] sram_complement;
+
+    wire read_issue = local_read & local_send & word_present;
+
+    b2c_clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      (word_step),
+        .test_enable (test_mode),
+        .gated_clk   (wdata_clk)
     );
 
-    // Read data register: words that are not present go out as zeros
-    reg  read_issue;
-    reg  read_issue_late;
-    reg  read_present;
-    reg  read_present_late;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sram_idle <= 1'b1;
+            sram_reading <= 1'b1;
+        end else begin
+            sram_idle <= ~(read_issue | accept);
+            sram_reading <= ~accept;
+        end
+    end
+
+    always @(posedge clk) begin
+        sram_address_complement <= ~port_address;
+    end
+
+    always @(posedge wdata_clk) begin
+        sram_wdata <= beat_data;
+    end
+
+    b2c_sram_256x64 u_sram (
+        .clk        (clk),
+        .enable     (~sram_idle),
+        .write      (~sram_reading),
+        .address    (~sram_address_complement),
+        .write_data (~sram_wdata),
+        .read_data  (sram_complement)
+    );
+
+    // Read data register
+    //
+    // Only present words are read, and the release sends zeros where read_present is 0.
+    reg  send_1;
+    reg  send_2;
+    reg  issue_1;
+    reg  issue_2;
+    reg  [63:0] read_complement;
     wire read_clk;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_issue <= 1'b0;
-            read_issue_late <= 1'b0;
+            send_1 <= 1'b0;
+            send_2 <= 1'b0;
+            issue_1 <= 1'b0;
+            issue_2 <= 1'b0;
             read_present <= 1'b0;
-            read_present_late <= 1'b0;
         end else begin
-            read_issue <= local_read & local_send;
-            read_issue_late <= read_issue;
-            read_present <= word_present;
-            read_present_late <= read_present;
+            send_1 <= local_read & local_send;
+            send_2 <= send_1;
+            issue_1 <= read_issue;
+            issue_2 <= issue_1;
+            if (send_2) begin
+                read_present <= issue_2;
+            end
         end
     end
 
     b2c_clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (read_issue_late | ~rst_n),
+        .enable      (issue_2),
         .test_enable (test_mode),
         .gated_clk   (read_clk)
     );
 
     always @(posedge read_clk) begin
-        if (!rst_n) begin
-            read_word <= 64'd0;
-        end else if (read_present_late) begin
-            read_word <= sram_rdata;
-        end else begin
-            read_word <= 64'd0;
-        end
+        read_complement <= sram_complement;
     end
 
+    assign read_word = ~read_complement;
+
     // Lane counters
+    //
+    // Events are registered first, away from the word decision. Absent samples
+    // come only with a read. The other three counters share one adder, because
+    // a cycle brings at most one of their events.
+    reg        absent_event;
+    reg        dropped_event;
+    reg        refused_event;
+    reg        failed_event;
     reg [31:0] absent_count;
     reg [31:0] dropped_count;
     reg [31:0] refused_count;
     reg [31:0] failed_count;
+    wire       absent_clk;
+    wire       dropped_clk;
+    wire       refused_clk;
+    wire       failed_clk;
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            absent_event <= 1'b0;
+            dropped_event <= 1'b0;
+            refused_event <= 1'b0;
+            failed_event <= 1'b0;
+        end else begin
+            absent_event <= local_read & local_send & ~word_present;
+            dropped_event <= drop | lost_word | replaced_word;
+            refused_event <= refuse;
+            failed_event <= (end_step & ~beat_fcs_ok) | (merged_end & ~in_fcs_ok);
+        end
+    end
+
+    wire [32:0] absent_sum  = {1'b0, absent_count} + 33'd2;
+    wire [31:0] absent_next = absent_sum[32] ? 32'hFFFF_FFFF : absent_sum[31:0];
+
+    wire [31:0] shared_count = failed_event ? failed_count : (refused_event ? refused_count : dropped_count);
+    wire [32:0] shared_sum   = {1'b0, shared_count} + (failed_event ? 33'd1 : 33'd2);
+    wire [31:0] shared_next  = shared_sum[32] ? 32'hFFFF_FFFF : shared_sum[31:0];
+
+    b2c_clock_gate u_absent_gate (
+        .clk         (clk),
+        .enable      (absent_event | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (absent_clk)
+    );
+
+    b2c_clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      (dropped_event | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (dropped_clk)
+    );
+
+    b2c_clock_gate u_refused_gate (
+        .clk         (clk),
+        .enable      (refused_event | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (refused_clk)
+    );
+
+    b2c_clock_gate u_failed_gate (
+        .clk         (clk),
+        .enable      (failed_event | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (failed_clk)
+    );
+
+    always @(posedge absent_clk) begin
         if (!rst_n) begin
             absent_count <= 32'd0;
-            dropped_count <= 32'd0;
-            refused_count <= 32'd0;
-            failed_count <= 32'd0;
         end else begin
-            if (absent) begin
-                absent_count <= saturating_add(absent_count, 2'd2);
-            end
-            if (drop | (overflow & entry_write)) begin
-                dropped_count <= saturating_add(dropped_count, 2'd2);
-            end
-            if (refuse) begin
-                refused_count <= saturating_add(refused_count, 2'd1);
-            end
-            if (end_fail) begin
-                failed_count <= saturating_add(failed_count, 2'd1);
-            end
+            absent_count <= absent_next;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge dropped_clk) begin
         if (!rst_n) begin
-            count_value <= 32'd0;
+            dropped_count <= 32'd0;
         end else begin
-            case (count_select)
-                2'd0:    count_value <= absent_count;
-                2'd1:    count_value <= dropped_count;
-                2'd2:    count_value <= refused_count;
-                default: count_value <= failed_count;
-            endcase
+            dropped_count <= shared_next;
         end
     end
+
+    always @(posedge refused_clk) begin
+        if (!rst_n) begin
+            refused_count <= 32'd0;
+        end else begin
+            refused_count <= shared_next;
+        end
+    end
+
+    always @(posedge failed_clk) begin
+        if (!rst_n) begin
+            failed_count <= 32'd0;
+        end else begin
+            failed_count <= shared_next;
+        end
+    end
+
+    // The read register keeps the complement, which the counters' QN outputs give directly
+    reg [31:0] count_complement;
+
+    always @(posedge clk) begin
+        case (count_select)
+            2'd0:    count_complement <= ~absent_count;
+            2'd1:    count_complement <= ~dropped_count;
+            2'd2:    count_complement <= ~refused_count;
+            default: count_complement <= ~failed_count;
+        endcase
+    end
+
+    assign count_value = ~count_complement;
 
 endmodule

@@ -15,6 +15,7 @@ module b2c_slot_timing (
     output reg         strobe_toggle,
     output reg [31:0]  slot_count,
     output reg         symbol_start,
+    output             symbol_soon,
     output reg [3:0]   symbol_index,
     output reg         symbol_uplink,
     output reg         symbol_first,
@@ -84,17 +85,11 @@ module b2c_slot_timing (
         if (!rst_n) begin
             slot_cycle <= 20'd0;
             slot_running <= 1'b0;
-            offset_latch <= 16'd0;
-            out_start_latch <= 19'd0;
-            slot_mask <= 14'd0;
             pattern_next <= 4'd0;
             slot_count <= 32'd0;
         end else if (slot_restart) begin
             slot_cycle <= 20'd0;
             slot_running <= 1'b1;
-            offset_latch <= rel_offset;
-            out_start_latch <= out_start;
-            slot_mask <= pattern_mask[pattern_next];
             if (pattern_step >= tdd_period) begin
                 pattern_next <= 4'd0;
             end else begin
@@ -105,6 +100,15 @@ module b2c_slot_timing (
             end
         end else begin
             slot_cycle <= slot_cycle + 20'd1;
+        end
+    end
+
+    // The slot's settings are taken at its start, so a write takes effect from the next slot
+    always @(posedge clk) begin
+        if (slot_restart) begin
+            offset_latch <= rel_offset;
+            out_start_latch <= out_start;
+            slot_mask <= pattern_mask[pattern_next];
         end
     end
 
@@ -120,40 +124,44 @@ module b2c_slot_timing (
     wire        symbol_hit  = timeline_on & (timeline_cycle == symbol_cycle(symbol_next));
     wire        next_uplink = mask_padded[symbol_next];
 
+    assign symbol_soon = symbol_hit & ~timeline_go;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            timeline_cycle <= 19'd0;
             timeline_on <= 1'b0;
-            timeline_mask <= 14'd0;
-            symbol_next <= 4'd0;
             first_pending <= 1'b0;
             symbol_start <= 1'b0;
-            symbol_index <= 4'd0;
-            symbol_uplink <= 1'b0;
-            symbol_first <= 1'b0;
         end else begin
-            symbol_start <= symbol_hit & ~timeline_go;
+            symbol_start <= symbol_soon;
             if (timeline_go) begin
-                timeline_cycle <= 19'd0;
                 timeline_on <= 1'b1;
-                timeline_mask <= slot_mask;
-                symbol_next <= 4'd0;
                 first_pending <= 1'b1;
-            end else if (timeline_on) begin
-                timeline_cycle <= timeline_cycle + 19'd1;
-                if (symbol_hit) begin
-                    symbol_index <= symbol_next;
-                    symbol_uplink <= next_uplink;
-                    symbol_first <= first_pending & next_uplink;
-                    if (next_uplink) begin
-                        first_pending <= 1'b0;
-                    end
-                    if (symbol_next == 4'd13) begin
-                        timeline_on <= 1'b0;
-                    end
-                    symbol_next <= symbol_next + 4'd1;
+            end else if (symbol_hit) begin
+                if (next_uplink) begin
+                    first_pending <= 1'b0;
+                end
+                if (symbol_next == 4'd13) begin
+                    timeline_on <= 1'b0;
                 end
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (timeline_go) begin
+            timeline_cycle <= 19'd0;
+            timeline_mask <= slot_mask;
+            symbol_next <= 4'd0;
+        end else if (timeline_on) begin
+            timeline_cycle <= timeline_cycle + 19'd1;
+            if (symbol_hit) begin
+                symbol_next <= symbol_next + 4'd1;
+            end
+        end
+        if (symbol_hit & ~timeline_go) begin
+            symbol_index <= symbol_next;
+            symbol_uplink <= next_uplink;
+            symbol_first <= first_pending & next_uplink;
         end
     end
 

@@ -1,4 +1,10 @@
 // Symbol port: register, memory and read multiplexer pipeline of one slice's four buffers
+//
+// The buffers hold every word complemented. The library's flops have only a QN
+// output, so the write register feeds the buffers from its QN, the read
+// register keeps the complement and drives the slice from its QN, and neither
+// 256-bit register needs an inverter. The request registers beside the buffers
+// keep the complement of their request for the same reason.
 module b2c_symbol_port (
     input              clk,
     input              rst_n,
@@ -8,17 +14,17 @@ module b2c_symbol_port (
     input              wr_en,
     input      [9:0]   wr_addr,
     input      [255:0] wr_data,
-    output reg [255:0] rd_data
+    output     [255:0] rd_data
 );
 
     // Cycle 1: registers beside the buffers
     wire [3:0]  buffer_enable;
     wire [3:0]  buffer_write;
     wire [31:0] buffer_address;
+    wire [3:0]  read_hit;
     reg [255:0] write_data;
     reg         read_valid;
-    reg [1:0]   read_buffer;
-    reg         read_blocked;
+    reg [3:0]   read_select;
     wire        write_clk;
 
     // A read and a write to one buffer in one cycle: the write goes and the read returns zeros
@@ -29,59 +35,56 @@ module b2c_symbol_port (
         for (buffer = 0; buffer < 4; buffer = buffer + 1) begin : gen_request
             localparam [1:0] BUFFER_ID = buffer;
 
-            reg       enable;
-            reg       write;
-            reg [7:0] address;
+            reg       idle;
+            reg       reading;
+            reg [7:0] address_complement;
 
-            wire read_hit  = rd_en & (rd_addr[9:8] == BUFFER_ID);
             wire write_hit = wr_en & (wr_addr[9:8] == BUFFER_ID);
+
+            assign read_hit[buffer] = rd_en & (rd_addr[9:8] == BUFFER_ID);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    enable <= 1'b0;
-                    write <= 1'b0;
-                    address <= 8'd0;
+                    idle <= 1'b1;
+                    reading <= 1'b1;
                 end else begin
-                    enable <= read_hit | write_hit;
-                    write <= write_hit;
-                    if (write_hit) begin
-                        address <= wr_addr[7:0];
-                    end else begin
-                        address <= rd_addr[7:0];
-                    end
+                    idle <= ~(read_hit[buffer] | write_hit);
+                    reading <= ~write_hit;
                 end
             end
 
-            assign buffer_enable[buffer] = enable;
-            assign buffer_write[buffer] = write;
-            assign buffer_address[8 * buffer +: 8] = address;
+            always @(posedge clk) begin
+                if (write_hit) begin
+                    address_complement <= ~wr_addr[7:0];
+                end else begin
+                    address_complement <= ~rd_addr[7:0];
+                end
+            end
+
+            assign buffer_enable[buffer] = ~idle;
+            assign buffer_write[buffer] = ~reading;
+            assign buffer_address[8 * buffer +: 8] = ~address_complement;
         end
     endgenerate
 
     b2c_clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (wr_en | ~rst_n),
+        .enable      (wr_en),
         .test_enable (test_mode),
         .gated_clk   (write_clk)
     );
 
     always @(posedge write_clk) begin
-        if (!rst_n) begin
-            write_data <= 256'd0;
-        end else begin
-            write_data <= wr_data;
-        end
+        write_data <= wr_data;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
-            read_buffer <= 2'd0;
-            read_blocked <= 1'b0;
+            read_select <= 4'd0;
         end else begin
             read_valid <= rd_en;
-            read_buffer <= rd_addr[9:8];
-            read_blocked <= same_buffer;
+            read_select <= same_buffer ? 4'd0 : read_hit;
         end
     end
 
@@ -95,46 +98,48 @@ module b2c_symbol_port (
                 .enable     (buffer_enable[buffer]),
                 .write      (buffer_write[buffer]),
                 .address    (buffer_address[8 * buffer +: 8]),
-                .write_data (write_data),
+                .write_data (~write_data),
                 .read_data  (buffer_rdata[256 * buffer +: 256])
             );
         end
     endgenerate
 
     reg       access_valid;
-    reg [1:0] access_buffer;
-    reg       access_blocked;
+    reg [3:0] access_select;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             access_valid <= 1'b0;
-            access_buffer <= 2'd0;
-            access_blocked <= 1'b0;
+            access_select <= 4'd0;
         end else begin
             access_valid <= read_valid;
-            access_buffer <= read_buffer;
-            access_blocked <= read_blocked;
+            access_select <= read_select;
         end
     end
 
     // Cycle 3: read register after the four-way multiplexer
+    //
+    // A blocked read selects no buffer and loads all ones, which the slice sees as zeros.
     wire read_clk;
+    wire blocked = (access_select == 4'd0);
 
     b2c_clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (access_valid | ~rst_n),
+        .enable      (access_valid),
         .test_enable (test_mode),
         .gated_clk   (read_clk)
     );
 
+    reg [255:0] read_complement;
+
     always @(posedge read_clk) begin
-        if (!rst_n) begin
-            rd_data <= 256'd0;
-        end else if (access_blocked) begin
-            rd_data <= 256'd0;
-        end else begin
-            rd_data <= buffer_rdata[256 * access_buffer +: 256];
-        end
+        read_complement <= ({256{access_select[0]}} & buffer_rdata[255:0])
+                         | ({256{access_select[1]}} & buffer_rdata[511:256])
+                         | ({256{access_select[2]}} & buffer_rdata[767:512])
+                         | ({256{access_select[3]}} & buffer_rdata[1023:768])
+                         | {256{blocked}};
     end
+
+    assign rd_data = ~read_complement;
 
 endmodule

@@ -243,6 +243,7 @@ module b2c_top (
     b2c_core_regs u_core_regs (
         .clk          (core_root),
         .rst_n        (core_rst_top_n),
+        .test_mode    (test_mode),
         .bus_req      (core_req),
         .bus_write    (core_write),
         .bus_addr     (core_addr),
@@ -256,12 +257,12 @@ module b2c_top (
         .tdd_period   (tdd_period),
         .ul_mask      (ul_mask),
         .slot_count   (slot_count),
-        .bank_req       (bank_req),
-        .bank_write     (bank_write),
-        .bank_index     (bank_index),
-        .bank_wdata     (bank_wdata),
-        .bank_rdata     (bank_rdata),
-        .bank_status    (bank_status),
+        .bank_req     (bank_req),
+        .bank_write   (bank_write),
+        .bank_index   (bank_index),
+        .bank_wdata   (bank_wdata),
+        .bank_rdata   (bank_rdata),
+        .bank_status  (bank_status),
         .count_select (count_select),
         .count_value  (count_value)
     );
@@ -269,6 +270,7 @@ module b2c_top (
     // Slot and CPRI timing
     wire       strobe_toggle;
     wire       symbol_start;
+    wire       symbol_soon;
     wire [3:0] symbol_index;
     wire       symbol_uplink;
     wire       symbol_first;
@@ -286,6 +288,7 @@ module b2c_top (
         .strobe_toggle (strobe_toggle),
         .slot_count    (slot_count),
         .symbol_start  (symbol_start),
+        .symbol_soon   (symbol_soon),
         .symbol_index  (symbol_index),
         .symbol_uplink (symbol_uplink),
         .symbol_first  (symbol_first),
@@ -308,68 +311,81 @@ module b2c_top (
 
     // Release and weight rows
     wire         request_valid;
-    wire [7:0]   request_word;
     wire         request_send;
-    wire [15:0]  release_position;
-    wire [7:0]   release_base;
+    wire [7:0]   request_address;
+    wire [3:0]   release_symbol;
+    wire [10:0]  release_word;
+    wire [7:0]   release_offset;
+    wire [7:0]   release_offset_next;
     wire [511:0] lane_word;
+    wire [7:0]   lane_present;
     wire         row_request;
     wire [4:0]   row_group;
     wire         row_new_slot;
     wire         vector_soon;
     wire         row_valid;
-    wire [15:0]  row_tag;
-    wire [255:0] row_data;
+    wire [7:0]   row_word;
+    wire         row_unit;
+    wire         row_bank;
+    wire [511:0] row_complement;
     wire         release_valid;
     wire         release_kind;
     wire [15:0]  release_tag;
     wire [255:0] release_data;
 
     b2c_release u_release (
-        .clk              (core_root),
-        .rst_n            (core_rst_top_n),
-        .test_mode        (test_mode),
-        .symbol_start     (symbol_start),
-        .symbol_index     (symbol_index),
-        .symbol_uplink    (symbol_uplink),
-        .symbol_first     (symbol_first),
-        .rel_pace         (rel_pace),
-        .request_valid    (request_valid),
-        .request_word     (request_word),
-        .request_send     (request_send),
-        .release_position (release_position),
-        .release_base     (release_base),
-        .lane_word        (lane_word),
-        .row_request      (row_request),
-        .row_group        (row_group),
-        .row_new_slot     (row_new_slot),
-        .vector_soon      (vector_soon),
-        .row_valid        (row_valid),
-        .row_tag          (row_tag),
-        .row_data         (row_data),
-        .release_valid        (release_valid),
-        .release_kind         (release_kind),
-        .release_tag          (release_tag),
-        .release_data         (release_data)
+        .clk                 (core_root),
+        .rst_n               (core_rst_top_n),
+        .test_mode           (test_mode),
+        .symbol_start        (symbol_start),
+        .symbol_soon         (symbol_soon),
+        .symbol_index        (symbol_index),
+        .symbol_uplink       (symbol_uplink),
+        .symbol_first        (symbol_first),
+        .rel_pace            (rel_pace),
+        .request_valid       (request_valid),
+        .request_send        (request_send),
+        .request_address     (request_address),
+        .release_symbol      (release_symbol),
+        .release_word        (release_word),
+        .release_offset      (release_offset),
+        .release_offset_next (release_offset_next),
+        .lane_word           (lane_word),
+        .lane_present        (lane_present),
+        .row_request         (row_request),
+        .row_group           (row_group),
+        .row_new_slot        (row_new_slot),
+        .vector_soon         (vector_soon),
+        .row_valid           (row_valid),
+        .row_word            (row_word),
+        .row_unit            (row_unit),
+        .row_bank            (row_bank),
+        .row_complement      (row_complement),
+        .release_valid       (release_valid),
+        .release_kind        (release_kind),
+        .release_tag         (release_tag),
+        .release_data        (release_data)
     );
 
     b2c_weight_bank u_weight_bank (
-        .clk          (core_root),
-        .rst_n        (core_rst_top_n),
-        .test_mode    (test_mode),
-        .bus_req      (bank_req),
-        .bus_write    (bank_write),
-        .bus_index    (bank_index),
-        .bus_wdata    (bank_wdata),
-        .bus_rdata    (bank_rdata),
-        .bus_status   (bank_status),
-        .row_request  (row_request),
-        .row_group    (row_group),
-        .row_new_slot (row_new_slot),
-        .vector_soon  (vector_soon),
-        .row_valid    (row_valid),
-        .row_tag      (row_tag),
-        .row_data     (row_data)
+        .clk            (core_root),
+        .rst_n          (core_rst_top_n),
+        .test_mode      (test_mode),
+        .bus_req        (bank_req),
+        .bus_write      (bank_write),
+        .bus_index      (bank_index),
+        .bus_wdata      (bank_wdata),
+        .bus_rdata      (bank_rdata),
+        .bus_status     (bank_status),
+        .row_request    (row_request),
+        .row_group      (row_group),
+        .row_new_slot   (row_new_slot),
+        .vector_soon    (vector_soon),
+        .row_valid      (row_valid),
+        .row_word       (row_word),
+        .row_unit       (row_unit),
+        .row_bank       (row_bank),
+        .row_complement (row_complement)
     );
 
     // Broadcast
@@ -379,17 +395,17 @@ module b2c_top (
     wire [2047:0] bcast_data;
 
     b2c_broadcast u_broadcast (
-        .clk         (core_root),
-        .rst_n       (core_rst_top_n),
-        .test_mode   (test_mode),
-        .release_valid   (release_valid),
-        .release_kind    (release_kind),
-        .release_tag     (release_tag),
-        .release_data    (release_data),
-        .bcast_valid (bcast_valid),
-        .bcast_kind  (bcast_kind),
-        .bcast_tag   (bcast_tag),
-        .bcast_data  (bcast_data)
+        .clk           (core_root),
+        .rst_n         (core_rst_top_n),
+        .test_mode     (test_mode),
+        .release_valid (release_valid),
+        .release_kind  (release_kind),
+        .release_tag   (release_tag),
+        .release_data  (release_data),
+        .bcast_valid   (bcast_valid),
+        .bcast_kind    (bcast_kind),
+        .bcast_tag     (bcast_tag),
+        .bcast_data    (bcast_data)
     );
 
     // Lane deskew and symbol ports, one of each per slice
@@ -409,22 +425,25 @@ module b2c_top (
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : gen_lane
             b2c_deskew u_deskew (
-                .clk              (core_root),
-                .rst_n            (core_rst_top_n),
-                .test_mode        (test_mode),
-                .beam_valid       (beam_valid[lane]),
-                .beam_data        (beam_data[64 * lane +: 64]),
-                .beam_tag         (beam_tag[16 * lane +: 16]),
-                .beam_end         (beam_end[lane]),
-                .beam_fcs_ok      (beam_fcs_ok[lane]),
-                .request_valid    (request_valid),
-                .request_word     (request_word),
-                .request_send     (request_send),
-                .release_position (release_position),
-                .release_base     (release_base),
-                .read_word        (lane_word[64 * lane +: 64]),
-                .count_select     (count_select),
-                .count_value      (count_value[32 * lane +: 32])
+                .clk                 (core_root),
+                .rst_n               (core_rst_top_n),
+                .test_mode           (test_mode),
+                .beam_valid          (beam_valid[lane]),
+                .beam_data           (beam_data[64 * lane +: 64]),
+                .beam_tag            (beam_tag[16 * lane +: 16]),
+                .beam_end            (beam_end[lane]),
+                .beam_fcs_ok         (beam_fcs_ok[lane]),
+                .request_valid       (request_valid),
+                .request_send        (request_send),
+                .request_address     (request_address),
+                .release_symbol      (release_symbol),
+                .release_word        (release_word),
+                .release_offset      (release_offset),
+                .release_offset_next (release_offset_next),
+                .read_word           (lane_word[64 * lane +: 64]),
+                .read_present        (lane_present[lane]),
+                .count_select        (count_select),
+                .count_value         (count_value[32 * lane +: 32])
             );
 
             b2c_symbol_port u_symbol_port (
