@@ -16,6 +16,10 @@ export THREADS
 comma := ,
 empty :=
 space := $(empty) $(empty)
+define newline
+
+
+endef
 
 include tools/tools.mk
 .DEFAULT_GOAL := place-top
@@ -163,7 +167,7 @@ $(eval $(call level_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(SLOW_CELL_LIBS) $(TOP
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
-.PHONY: equiv-slice early check-floorplan check-floorplan-top test ci picture clean FORCE
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test ci picture clean FORCE
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/grid.odb
@@ -191,15 +195,36 @@ check-floorplan-top: $(TOP_DIR)/placed.odb
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Testbench
-# Each line of tb/files.f is passed to the Verilator build as it stands.
+# The runs are the sign-off's plusargs entries, plus the long runs that do not
+# fit its time budget (the weight swap across a slot boundary takes about 1 ms
+# of simulated time). The fixed-latency checks are bound in from their own
+# files, which only simulation reads.
 TEST_DIR := $(BUILD)/test
-test:
-	test -f tb/files.f
+TEST_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v)) \
+    $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v))
+TEST_RUNS := workload idle skew_ppm resets reset_min+seed=1 ring
+LONG_RUNS := weights_slot delays
+
+$(TEST_DIR)/bench: tb/files.f $(TEST_RTL) $(shell cat tb/files.f 2>/dev/null)
 	rm -rf $(TEST_DIR)
-	$(VERILATE) --binary --timing -Wno-fatal -f tb/files.f -Mdir $(TEST_DIR) -o bench
-	$(TEST_DIR)/bench | tee $(TEST_DIR)/bench.log
-	grep -q '^BENCH PASS' $(TEST_DIR)/bench.log
-	! grep -q 'BENCH FAIL' $(TEST_DIR)/bench.log
+	$(VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module b2c_tb \
+	    -f tb/files.f $(TEST_RTL) -Mdir $(TEST_DIR) -o bench
+
+define bench_run
+	$(TEST_DIR)/bench +test=$(subst +, +,$(1)) +period_ns=0.94118 > $(TEST_DIR)/$(subst +,_,$(subst =,_,$(1))).log 2>&1 || true
+	grep -v '^- ' $(TEST_DIR)/$(subst +,_,$(subst =,_,$(1))).log | grep BENCH | tail -1 | grep -q '^BENCH PASS' \
+	    && echo "$(1): BENCH PASS" || { echo "$(1): BENCH FAIL"; touch $(TEST_DIR)/failed; }
+endef
+
+test: $(TEST_DIR)/bench
+	rm -f $(TEST_DIR)/failed
+	$(foreach run,$(TEST_RUNS),$(call bench_run,$(run))$(newline))
+	test ! -e $(TEST_DIR)/failed
+
+long-test: $(TEST_DIR)/bench
+	rm -f $(TEST_DIR)/failed
+	$(foreach run,$(LONG_RUNS),$(call bench_run,$(run))$(newline))
+	test ! -e $(TEST_DIR)/failed
 
 # Continuous integration, in this order
 # A check of our own that fails stays open while signoff/pending lists it under

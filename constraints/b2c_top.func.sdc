@@ -84,9 +84,9 @@ set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Slot start into the CPRI domain
-# The slot timing toggles a register at each slot start, and the CPRI timing
-# unit synchronizes the toggle. The synchronizer's own cycle of uncertainty is
-# absorbed by the strobe check, so one CPRI period bounds the path.
+# The slot timing holds a level for 16 core cycles at each slot start, and the
+# CPRI timing unit synchronizes it. The synchronizer's own cycle of uncertainty
+# is absorbed by the strobe check, so one CPRI period bounds the path.
 set_max_delay -ignore_clock_latency 4069.01 -from [get_clocks core_clk] -to [get_clocks cpri_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cpri_clk]
 

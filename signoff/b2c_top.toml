@@ -61,8 +61,8 @@ reason = "each lane reset goes unchanged to its slice, whose own run checks the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_slot_timing.strobe_toggle*", "u_ring_node.*handshake.req_level*", "u_ring_node.*handshake.ack_level*"]
-reason = "the slot strobe toggle into cpri_clk, and the request and acknowledge levels of the ring handshakes"
+from = ["u_slot_timing.strobe_level*", "u_ring_node.*handshake.req_level*", "u_ring_node.*handshake.ack_level*"]
+reason = "the slot strobe level into cpri_clk, and the request and acknowledge levels of the ring handshakes"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,13 +1,13 @@
 // CPRI timing: slot counter in cpri_clk, strobe check, cpri_start and the CPRI registers
 //
-// The slot strobe crosses once, as a toggle through a synchronizer. The first
+// The slot strobe crosses once, as a level through a synchronizer. The first
 // strobe after the CPRI reset starts a free-running counter of 122,880 cycles,
 // and later strobes only check it: one more than 2 cycles from the wrap counts
 // in STROBE_ERR. cpri_start leaves when the counter equals OUT_OFFSET.
 module b2c_cpri_timing (
     input             clk,
     input             rst_n,
-    input             strobe_toggle,
+    input             strobe_level,
     input             bus_req,
     input             bus_write,
     input      [11:0] bus_addr,
@@ -21,26 +21,35 @@ module b2c_cpri_timing (
     localparam [16:0] COUNT_LAST = 17'd122879;
 
     // Strobe crossing
-    wire toggle_sync;
-    reg  toggle_seen;
+    wire level_sync;
+    reg  level_seen;
 
     b2c_sync #(
         .WIDTH (1)
     ) u_strobe_sync (
         .clk (clk),
-        .d   (strobe_toggle),
-        .q   (toggle_sync)
+        .d   (strobe_level),
+        .q   (level_sync)
     );
+
+    // A level that is already high when the CPRI reset ends is not a strobe, so
+    // the last level follows the synchronizer during reset too and rising
+    // edges count only once the reset has ended.
+    reg armed;
+
+    always @(posedge clk) begin
+        level_seen <= level_sync;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            toggle_seen <= 1'b0;
+            armed <= 1'b0;
         end else begin
-            toggle_seen <= toggle_sync;
+            armed <= 1'b1;
         end
     end
 
-    wire strobe = toggle_sync ^ toggle_seen;
+    wire strobe = armed & level_sync & ~level_seen;
 
     // Slot counter and strobe check
     reg        running;
@@ -114,20 +123,24 @@ module b2c_cpri_timing (
         end
     end
 
+    // The address comes from the ring domain, so the read registers load only
+    // with the request, which follows the request synchronizer.
     always @(posedge clk) begin
-        if (hit_offset) begin
-            bus_rdata <= {15'd0, out_offset};
-        end else if (hit_errors) begin
-            bus_rdata <= strobe_errors;
-        end else begin
-            bus_rdata <= 32'd0;
-        end
-        if (~hit_offset & ~hit_errors) begin
-            bus_status <= 2'd3;
-        end else if (bus_write & hit_errors) begin
-            bus_status <= 2'd1;
-        end else begin
-            bus_status <= 2'd0;
+        if (bus_req) begin
+            if (hit_offset) begin
+                bus_rdata <= {15'd0, out_offset};
+            end else if (hit_errors) begin
+                bus_rdata <= strobe_errors;
+            end else begin
+                bus_rdata <= 32'd0;
+            end
+            if (~hit_offset & ~hit_errors) begin
+                bus_status <= 2'd3;
+            end else if (bus_write & hit_errors) begin
+                bus_status <= 2'd1;
+            end else begin
+                bus_status <= 2'd0;
+            end
         end
     end
 

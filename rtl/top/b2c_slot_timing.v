@@ -12,7 +12,7 @@ module b2c_slot_timing (
     input      [18:0]  out_start,
     input      [4:0]   tdd_period,
     input      [223:0] ul_mask,
-    output reg         strobe_toggle,
+    output reg         strobe_level,
     output reg [31:0]  slot_count,
     output reg         symbol_start,
     output             symbol_soon,
@@ -48,17 +48,27 @@ module b2c_slot_timing (
     endfunction
 
     // Strobe input register
-    reg strobe_q;
+    //
+    // The strobe crosses into cpri_clk as a level held for 16 core cycles,
+    // more than three CPRI cycles, and the CPRI side takes its rising edge. A
+    // level, unlike a toggle, falls quietly at a core reset, so that reset
+    // cannot make a strobe on the CPRI side.
+    reg       strobe_q;
+    reg [3:0] strobe_hold;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             strobe_q <= 1'b0;
-            strobe_toggle <= 1'b0;
+            strobe_hold <= 4'd0;
+            strobe_level <= 1'b0;
         end else begin
             strobe_q <= slot_strobe;
             if (slot_strobe) begin
-                strobe_toggle <= ~strobe_toggle;
+                strobe_hold <= 4'd15;
+            end else if (strobe_hold != 4'd0) begin
+                strobe_hold <= strobe_hold - 4'd1;
             end
+            strobe_level <= slot_strobe | (strobe_hold != 4'd0);
         end
     end
 

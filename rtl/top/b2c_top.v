@@ -268,7 +268,7 @@ module b2c_top (
     );
 
     // Slot and CPRI timing
-    wire       strobe_toggle;
+    wire       strobe_level;
     wire       symbol_start;
     wire       symbol_soon;
     wire [3:0] symbol_index;
@@ -285,7 +285,7 @@ module b2c_top (
         .out_start     (out_start),
         .tdd_period    (tdd_period),
         .ul_mask       (ul_mask),
-        .strobe_toggle (strobe_toggle),
+        .strobe_level (strobe_level),
         .slot_count    (slot_count),
         .symbol_start  (symbol_start),
         .symbol_soon   (symbol_soon),
@@ -298,7 +298,7 @@ module b2c_top (
     b2c_cpri_timing u_cpri_timing (
         .clk           (cpri_root),
         .rst_n         (cpri_rst_top_n),
-        .strobe_toggle (strobe_toggle),
+        .strobe_level (strobe_level),
         .bus_req       (cpri_req),
         .bus_write     (cpri_write),
         .bus_addr      (cpri_addr),

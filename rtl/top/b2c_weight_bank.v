@@ -48,9 +48,10 @@ module b2c_weight_bank (
     wire row_write    = bus_req & bus_write & ~bus_index[3];
     wire addr_write   = bus_req & bus_write & (bus_index == INDEX_ADDR);
     wire ctrl_write   = bus_req & bus_write & (bus_index == INDEX_CTRL);
-    wire addr_refused = addr_write & ~writable;
+    wire addr_beyond  = ~bus_wdata[8] & (bus_wdata[7:0] > FILL_LAST);
+    wire addr_refused = addr_write & (~writable | addr_beyond);
     wire ctrl_refused = ctrl_write & bus_wdata[0] & fill_busy;
-    wire single_write = addr_write & writable & ~bus_wdata[8];
+    wire single_write = addr_write & writable & ~bus_wdata[8] & ~addr_beyond;
     wire fill_start   = addr_write & writable & bus_wdata[8];
     wire commit       = ctrl_write & bus_wdata[0] & ~fill_busy;
 
