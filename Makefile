@@ -48,7 +48,7 @@ PORT_BUFFER := BUFx4_ASAP7_75t_$(firstword $(VT_TAGS))
 # Cells left out
 # DFFHQx4 has no scan twin, scan flops come only from the scan swap, and
 # flops of the second Vt are barred so that every flop has the first one.
-BASE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* \
+BASE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFL* DHL* DLL* \
     $(foreach vt,$(wordlist 2,9,$(VT_TAGS)),DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt))
 SYNTH_DONT_USE := $(BASE_DONT_USE) SDF*
 DONT_USE_CELLS := $(BASE_DONT_USE)

@@ -127,7 +127,7 @@ Resets
 
 Every reset is active low and asynchronous at the top ports. ``core_rst_n``,
 ``cpri_rst_n`` and ``ring_rst_n`` are synchronized once in the top and reach all
-eight slices through two further register stages of their own domain, so every
+eight slices through three further register stages of their own domain, so every
 slice leaves reset in the same cycle. A lane reset goes to its slice unchanged
 and is synchronized there. The minimum length of every reset is 100 ns, which
 covers ten ring cycles and every synchronizer between two domains.

@@ -170,9 +170,12 @@ Resets
 ------
 
 There is one reset a domain, active low. The core, CPRI and ring resets are
-synchronized once in the top and reach all eight slices through two register
-stages of their own domain, so every slice leaves reset in the same cycle and
-its core, CPRI and ring reset pins are synchronous inputs. A lane reset goes to
+synchronized once in the top, by their pins on the west edge, and reach all
+eight slices and every unit of the top through three register stages of their
+own domain: one entry register, one for each quarter of the die and one for
+each slice or unit. Each stage covers at most about 300 um, the copies are
+equal in depth, so every slice and unit leaves reset in the same cycle, and the
+slices' core, CPRI and ring reset pins are synchronous inputs. A lane reset goes to
 its slice and is synchronized there. Datapath registers use the synchronized
 reset synchronously, so every register except the reset synchronizers can become
 a scan flop (ASAP7's scan flops have no asynchronous reset).

@@ -12,6 +12,9 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 
+# Setup repair before the tree, on ideal clocks, so that placed timing shows
+# what the RTL and the floorplan give and not what a later step will mend.
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 

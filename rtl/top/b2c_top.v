@@ -92,11 +92,11 @@ module b2c_top (
         .clk_out        (ring_root)
     );
 
-    // Resets: one synchronizer per domain, then two stages to every slice and the top
+    // Resets: one synchronizer per domain, then three stages to every slice and unit
     wire       core_rst_sync_n;
     wire       cpri_rst_sync_n;
     wire       ring_rst_sync_n;
-    wire [8:0] core_rst_n_copy;
+    wire [28:0] core_rst_n_copy;
     wire [8:0] cpri_rst_n_copy;
     wire [8:0] ring_rst_n_copy;
 
@@ -118,8 +118,14 @@ module b2c_top (
         .rst_out_n (ring_rst_sync_n)
     );
 
+    // Core copies: slices 0 to 7, deskew lanes 0 to 7, symbol ports 0 to 7,
+    // then the release, broadcast, weight banks, slot timing and registers.
     b2c_reset_stages #(
-        .COPIES (9)
+        .COPIES  (29),
+        .QUARTER ({2'd1, 2'd1, 2'd2, 2'd2, 2'd1,
+                   2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0,
+                   2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0,
+                   2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0})
     ) u_core_reset_stages (
         .clk        (core_root),
         .rst_sync_n (core_rst_sync_n),
@@ -127,7 +133,8 @@ module b2c_top (
     );
 
     b2c_reset_stages #(
-        .COPIES (9)
+        .COPIES  (9),
+        .QUARTER ({2'd1, 2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0})
     ) u_cpri_reset_stages (
         .clk        (cpri_root),
         .rst_sync_n (cpri_rst_sync_n),
@@ -135,14 +142,19 @@ module b2c_top (
     );
 
     b2c_reset_stages #(
-        .COPIES (9)
+        .COPIES  (9),
+        .QUARTER ({2'd0, 2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0})
     ) u_ring_reset_stages (
         .clk        (ring_root),
         .rst_sync_n (ring_rst_sync_n),
         .rst_n      (ring_rst_n_copy)
     );
 
-    wire core_rst_top_n = core_rst_n_copy[8];
+    wire core_rst_release_n = core_rst_n_copy[24];
+    wire core_rst_broadcast_n = core_rst_n_copy[25];
+    wire core_rst_bank_n = core_rst_n_copy[26];
+    wire core_rst_timing_n = core_rst_n_copy[27];
+    wire core_rst_regs_n = core_rst_n_copy[28];
     wire cpri_rst_top_n = cpri_rst_n_copy[8];
     wire ring_rst_top_n = ring_rst_n_copy[8];
 
@@ -180,7 +192,7 @@ module b2c_top (
         .ring_out_valid (ring_valid[0]),
         .ring_out_data  (ring_data[7:0]),
         .core_clk       (core_root),
-        .core_rst_n     (core_rst_top_n),
+        .core_rst_n     (core_rst_regs_n),
         .core_req       (core_req),
         .core_write     (core_write),
         .core_addr      (core_addr),
@@ -242,7 +254,7 @@ module b2c_top (
 
     b2c_core_regs u_core_regs (
         .clk          (core_root),
-        .rst_n        (core_rst_top_n),
+        .rst_n        (core_rst_regs_n),
         .test_mode    (test_mode),
         .bus_req      (core_req),
         .bus_write    (core_write),
@@ -279,7 +291,7 @@ module b2c_top (
 
     b2c_slot_timing u_slot_timing (
         .clk           (core_root),
-        .rst_n         (core_rst_top_n),
+        .rst_n         (core_rst_timing_n),
         .slot_strobe   (slot_strobe),
         .rel_offset    (rel_offset),
         .out_start     (out_start),
@@ -335,7 +347,7 @@ module b2c_top (
 
     b2c_release u_release (
         .clk                 (core_root),
-        .rst_n               (core_rst_top_n),
+        .rst_n               (core_rst_release_n),
         .test_mode           (test_mode),
         .symbol_start        (symbol_start),
         .symbol_soon         (symbol_soon),
@@ -369,7 +381,7 @@ module b2c_top (
 
     b2c_weight_bank u_weight_bank (
         .clk            (core_root),
-        .rst_n          (core_rst_top_n),
+        .rst_n          (core_rst_bank_n),
         .test_mode      (test_mode),
         .bus_req        (bank_req),
         .bus_write      (bank_write),
@@ -396,7 +408,7 @@ module b2c_top (
 
     b2c_broadcast u_broadcast (
         .clk           (core_root),
-        .rst_n         (core_rst_top_n),
+        .rst_n         (core_rst_broadcast_n),
         .test_mode     (test_mode),
         .release_valid (release_valid),
         .release_kind  (release_kind),
@@ -426,7 +438,7 @@ module b2c_top (
         for (lane = 0; lane < 8; lane = lane + 1) begin : gen_lane
             b2c_deskew u_deskew (
                 .clk                 (core_root),
-                .rst_n               (core_rst_top_n),
+                .rst_n               (core_rst_n_copy[8 + lane]),
                 .test_mode           (test_mode),
                 .beam_valid          (beam_valid[lane]),
                 .beam_data           (beam_data[64 * lane +: 64]),
@@ -448,7 +460,7 @@ module b2c_top (
 
             b2c_symbol_port u_symbol_port (
                 .clk       (core_root),
-                .rst_n     (core_rst_top_n),
+                .rst_n     (core_rst_n_copy[16 + lane]),
                 .test_mode (test_mode),
                 .rd_en     (sbuf_rd_en[lane]),
                 .rd_addr   (sbuf_rd_addr[10 * lane +: 10]),
