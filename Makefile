@@ -243,8 +243,8 @@ define own_check
 endef
 
 ci:
-	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench --out $(BUILD)/signoff/b2c_slice.ci
-	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench --out $(BUILD)/signoff/b2c_top.ci
+	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/b2c_slice.ci
+	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/b2c_top.ci
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) early
