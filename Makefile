@@ -178,6 +178,11 @@ floorplan-top: $(TOP_DIR)/grid.odb
 place-top: $(TOP_DIR)/placed.odb
 picture: $(SLICE_DIR)/placed.png $(TOP_DIR)/placed.png
 
+# The README's picture of the placed top, at 1 um a pixel, is committed
+doc/layout_top.png: $(TOP_DIR)/placed.odb flow/picture.tcl
+	LEVEL=b2c_top BUILD_DIR=$(TOP_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" PICTURE_RESOLUTION=1.0 \
+	    PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
 # Equivalence of the placed slice with its RTL
 equiv-slice: $(SLICE_DIR)/placed.odb
 	$(equiv_slice)

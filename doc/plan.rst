@@ -295,9 +295,22 @@ top release register to every slice input          4 core cycles, all eight
 Sizing
 ------
 
-The plan sets about 28,000 cells a slice and 18,000 in the top, 242,000 in all.
-``WEIGHT_MULTIPLIERS`` is 1 unless the first synthesis puts the design nearer
-242,000 cells with 2.
+The plan set about 28,000 cells a slice and 18,000 in the top, 242,000 in all.
+Synthesis at SS (commit be4ea0f, ``make synth-slice synth-top``) gives:
+
+==============  =========  ==========  ================================
+Level           Cells      Registers   Of which
+==============  =========  ==========  ================================
+slice           49,241     12,793      transform engine about 24,400
+top, own        36,836     14,605      deskew about 20,300
+whole design    430,764    --          8 slices and the top
+==============  =========  ==========  ================================
+
+The design is 1.8 times the plan's estimate, mostly because an ASAP7 flop costs
+about three cells (a flop with only an inverted output, an inverter and a reset
+or enable gate) and because the transform needs two multiplier lanes to finish
+a symbol within 6,500 cycles. ``WEIGHT_MULTIPLIERS`` therefore stays at 1, the
+setting that comes nearest the planned figures.
 
 Verification
 ------------

@@ -9,4 +9,4 @@ read_def $::env(BUILD_DIR)/placed.def
 # Supply straps would hide the cells at this scale
 save_image -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(BUILD_DIR)/placed.png
+    [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$::env(BUILD_DIR)/placed.png"}]

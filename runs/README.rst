@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow as the commit left it, with the figures from its
+reports in ``build/LEVEL/reports/``. Timing is at the SS corner with scan flops,
+clock gates, 5% OCV and 3% setup uncertainty, with ideal clocks until a tree is
+built. A record of each run that decided something is beside this file.
+
+=====  =======  ======  ==========  ========  ==========  ====  ========  =====  ============  ============================
+Run    Commit   Level   Stage       WNS (ps)  TNS (ns)    Hold  Overflow  DRC    Cell area     Record
+=====  =======  ======  ==========  ========  ==========  ====  ========  =====  ============  ============================
+P1     811ce35  slice   placement   -202      -85.6       --    --        --     88,492 cells  ``first_synthesis.rst``
+P1     811ce35  top     placement   -1,381    -8.0        --    --        --     37,099 cells  ``first_synthesis.rst``
+P2     a5a30ca  slice   placement   -69.7     -2.48       --    --        --     9,523 um2     ``placement_timing.rst``
+P2     a5a30ca  top     placement   -972.6    -8.74       --    --        --     250,901 um2   ``placement_timing.rst``
+P3     a5a30ca  slice   placement   -50.6     -0.28       --    --        --     9,912 um2     ``placement_timing.rst``
+P4     be4ea0f  slice   placement   +32.8     0           --    --        --     10,020 um2    ``placement_timing.rst``
+P4     be4ea0f  top     placement   +27.3     0           --    --        --     257,046 um2   ``placement_timing.rst``
+=====  =======  ======  ==========  ========  ==========  ====  ========  =====  ============  ============================
+
+Hold, global-route overflow and DRC counts come with the clock tree and routing,
+which no run has reached yet. P3 is P2's RTL with the full-adder cell left out
+of synthesis; P4 adds setup repair after global placement and the reset tree.
+Cell area of the top counts its own cells, SRAMs and slices.
