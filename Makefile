@@ -254,6 +254,7 @@ ci:
 	$(MAKE) equiv-slice
 	$(MAKE) early
 	$(call own_check,check-floorplan,check_floorplan)
+	$(MAKE) -f tests/cases/floorplan_bad/Makefile
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TEST_DIR)

@@ -21,14 +21,14 @@ R2     serious   A 53-PRB frame at line rate left 573 REs      Timed release at 
                  while seven lanes overflowed.                 counted, a frame counts only after its FCS.
 R3     serious   An ingress FIFO draining one sample a core    ``beam_*`` carries one deskew word (two       bench ``workload`` (line-rate
                  cycle queued 131 REs (4,000 flops) a frame.   samples) a core cycle.                        frames on all lanes)
-R4     serious   A strobe-timed bank swap put the next slot's  The row sender swaps at the first row fetch   bench ``weights_slot``
+R4     serious   A strobe-timed bank swap put the next slot's  The row sender swaps at the first row fetch   long run ``weights_slot`` (``make long-test``)
                  rows on the last groups of a 2 us late        of a new slot and only to a committed bank;
                  symbol, and a refill straddling the swap      the freed bank is handed back, and writes
                  made a mixed bank live.                       while a commit is pending are refused.
-R5     serious   Gating the delay line when the last sample    Gate only after DELAY plus the pipeline       bench ``idle_exit``
+R5     serious   Gating the delay line when the last sample    Gate only after DELAY plus the pipeline       bench ``reset_min`` (idle entry and exit epoch)
                  entered lost the last 512 samples and         depth of zeros is written; zeros after a
                  replayed them at the next uplink slot.        reset or a delay change until DELAY samples.
-R6     serious   512 places give 512 delays but 0 to 512 is    Read before write in every two-sample frame,  bench ``delays`` (0, 1, 511, 512)
+R6     serious   512 places give 512 delays but 0 to 512 is    Read before write in every two-sample frame,  bench ``workload`` (delays 0, 1, 511 and 512 over the slices); long run ``delays``
                  513, so one end of the range was 4.17 us      with a read-ahead output register, so every
                  wrong.                                        delay has one fixed latency.
 R7     serious   850 ps of logic a stage misses the slow       720 ps a stage inside a level and 620 ps      placement timing of both levels
