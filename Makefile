@@ -22,6 +22,7 @@ define newline
 endef
 
 include tools/tools.mk
+-include flow/route.mk
 .DEFAULT_GOAL := place-top
 
 # Kit
