@@ -41,8 +41,8 @@ R9     minor     930 north pins exceed the 687 slots of M5 on  North pins on M3 
 R10    minor     A register beside an SRAM misses the 50 ps    The SRAMs are clocked about 60 ps before      clock-tree step and hold sign-off
                  SRAM hold at the fast corner.                 their input registers (see S4).               (not built yet)
 S1     serious   Restarting the CPRI output from each          The first synchronized strobe starts a free-  bench ``workload`` cadence check;
-                 synchronized strobe changes the sample        running 122,880-cycle counter; later strobes  bench ``resets`` with strobes off
-                 cadence by one cycle, since core_clk and      only check it and count mismatches.           the counter's period
+                 synchronized strobe changes the sample        running 122,880-cycle counter; later strobes  bench ``ring``: a strobe off the slot
+                 cadence by one cycle, since core_clk and      only check it and count mismatches.           period counts once, cadence unbroken
                  cpri_clk are asynchronous.
 S2     serious   At 8 cycles a subcarrier 2 us is 266          Release paced at 11.5 cycles a subcarrier by  bench ``skew_ppm`` (pace 23, 2 us
                  samples, so a 27-PRB frame 2 us early ends    default (``REL_PACE`` 23), 8 as the fastest   skew, 27-PRB frames); schedule
