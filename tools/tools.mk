@@ -37,3 +37,9 @@ endef
 
 .PHONY: eqcheck-slice
 eqcheck-slice: equiv-slice
+
+# Clock tree builder
+# Its limit on all skew, the tree's own and its reserve for routing. Without
+# it the builder spends skew on data paths, and the port registers drift from
+# the mean arrival that the port budgets count from.
+CTS_TOOL_ARGS := -max_skew 30
