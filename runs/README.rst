@@ -16,9 +16,11 @@ P2     a5a30ca  top     placement   -972.6    -8.74       --    --        --    
 P3     a5a30ca  slice   placement   -50.6     -0.28       --    --        --     9,912 um2     ``placement_timing.rst``
 P4     be4ea0f  slice   placement   +32.8     0           --    --        --     10,020 um2    ``placement_timing.rst``
 P4     be4ea0f  top     placement   +27.3     0           --    --        --     257,046 um2   ``placement_timing.rst``
+R1     be4ea0f  slice   route       +8.9      0           +8.8  541,820   448k   65% util      ``routing_trial.rst``
 =====  =======  ======  ==========  ========  ==========  ====  ========  =====  ============  ============================
 
-Hold, global-route overflow and DRC counts come with the clock tree and routing,
-which no run has reached yet. P3 is P2's RTL with the full-adder cell left out
+Hold, global-route overflow and DRC counts come with the clock tree and
+routing. R1's WNS and hold are after global-route repair (functional mode, SS
+and FF), and its DRC count is the forced detailed route's first pass. P3 is P2's RTL with the full-adder cell left out
 of synthesis; P4 adds setup repair after global placement and the reset tree.
 Cell area of the top counts its own cells, SRAMs and slices.

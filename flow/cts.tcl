@@ -1,0 +1,176 @@
+# Clock tree stage: trees, port budgets on the built tree, repair in both modes
+
+read_db $::env(BUILD_DIR)/placed.odb
+set_thread_count $::env(THREADS)
+
+# Libraries
+# The SRAM views are in both lists. They have only the typical corner, which
+# the SDC derates.
+set slow_libraries $::env(LIBERTY_FILES)
+set fast_libraries $::env(FAST_LIBERTY_FILES)
+foreach lib $slow_libraries {
+    read_liberty $lib
+}
+foreach lib $fast_libraries {
+    if {$lib ni $slow_libraries} {
+        read_liberty $lib
+    }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/cts_settings.tcl
+
+# Functional mode at both corners
+read_sdc -mode func $::env(SDC)
+define_scene func_slow -mode func -liberty $slow_libraries
+define_scene func_fast -mode func -liberty $fast_libraries
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Scan clock port buffer
+# buffer_ports leaves out inputs under case analysis, and scan_clk is held low
+# in the functional mode, so its port buffer goes in here.
+insert_buffer -net scan_clk -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name scan_clk_port -net_name scan_clk_port
+
+# Trees
+# Each clock gets its tree from its port through its root mux. Options that
+# belong to the router's own tree builder come from the tool settings.
+set tree_options {}
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+    set tree_options $::env(CTS_TOOL_ARGS)
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+report_cts -out_file $report_dir/cts_tree.txt
+
+# Modes on the built tree
+# Port budgets now count from the mean clock arrival at the registers, which
+# is taken over the scenes that exist when an SDC is read, so each mode gets
+# its scenes first. The shift mode joins here so that hold is repaired on the
+# chains and between the domains, which all run on scan_clk there.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libraries
+define_scene shift_fast -mode shift -liberty $fast_libraries
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+set scenes {func_slow func_fast shift_slow shift_fast}
+proc report_scenes {file} {
+    global scenes
+    set summary [open $file w]
+    foreach name $scenes {
+        set scene [sta::find_scene $name]
+        foreach {check side} {setup max hold min} {
+            puts $summary [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $name $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    close $summary
+}
+report_scenes $report_dir/cts_before_repair.txt
+
+# Delay-line SRAM clock
+# The SRAM pin moves up its own gated branch to the net whose driver comes
+# nearest its input registers' mean arrival less the lead. It never goes above
+# the clock gate, which the SRAM needs.
+proc mean_arrival {pins side} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+set sram_clock [get_pins $sram_instance/clk]
+set sram_input_clocks {}
+foreach pin [get_fanin -to [get_pins $sram_instance/*_in*] -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+        lappend sram_input_clocks $pin
+    }
+}
+set sram_target [expr {[mean_arrival $sram_input_clocks max] - $sram_clock_lead}]
+
+set block [ord::get_db_block]
+set sram_pin [[$block findInst $sram_instance] findITerm clk]
+set leaf_net [$sram_pin getNet]
+set net $leaf_net
+set best_net $net
+set best_gap 1e9
+while {1} {
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+    set gap [expr {abs([get_property $driver_pin arrival_max_rise] - $sram_target)}]
+    if {$gap < $best_gap} {
+        set best_net $net
+        set best_gap $gap
+    }
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+        break
+    }
+    set net [[$driver_inst findITerm A] getNet]
+}
+if {$best_net ne $leaf_net} {
+    $sram_pin disconnect
+    $sram_pin connect $best_net
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf_driver
+        odb::dbNet_destroy $leaf_net
+    }
+}
+estimate_parasitics -placement
+
+set report [open $report_dir/cts_sram.txt w]
+puts $report "SRAM clock pin on [$best_net getName], [llength $sram_input_clocks] input registers"
+foreach side {max min} {
+    set registers [mean_arrival $sram_input_clocks $side]
+    set sram [get_property $sram_clock arrival_${side}_rise]
+    puts $report [format "%s arrival: input registers %.1f ps, SRAM clock pin %.1f ps, lead %.1f ps" \
+        $side $registers $sram [expr {$registers - $sram}]]
+}
+close $report
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Supplies of the cells added here
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.txt
+report_clock_skew -hold >> $report_dir/cts_skew.txt
+report_clock_latency > $report_dir/cts_latency.txt
+foreach scene $scenes {
+    set file $report_dir/cts_setup_$scene.txt
+    report_checks -path_delay max -scenes $scene -fields {slew cap fanout} > $file
+    report_checks -path_delay max -scenes $scene -group_path_count 50 -sort_by_slack -format end >> $file
+    set file $report_dir/cts_hold_$scene.txt
+    report_checks -path_delay min -scenes $scene -fields {slew cap fanout} > $file
+    report_checks -path_delay min -scenes $scene -group_path_count 50 -sort_by_slack -format end >> $file
+}
+report_scenes $report_dir/cts_summary.txt
+report_design_area >> $report_dir/cts_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout > $report_dir/cts_limits.txt
+
+write_db $::env(BUILD_DIR)/cts.odb
