@@ -257,6 +257,10 @@ symbol the release point moves through the symbol's positions at the same pace
 and empties their words without sending or counting them. Dropped and refused
 writes count samples (two a word).
 
+A frame's samples reach the deskew as one contiguous run of words. If a word of
+the run is lost on the way (an ingress FIFO overflow, which the arrival envelope
+excludes), the rest of that frame is dropped and counted as dropped.
+
 When a deskew write and a release read meet on one memory in one cycle, the
 read goes first and the write follows in the next cycle. A write whose word is
 being released in that cycle is checked against the window after the read, so

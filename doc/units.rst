@@ -113,3 +113,8 @@ holds the two banks and the row sender, ``b2c_symbol_port`` (one per slice) is
 the register, memory and multiplexer pipeline of a slice's four buffers,
 ``b2c_slot_timing`` counts the slot from ``slot_strobe`` and
 ``b2c_cpri_timing`` makes ``cpri_start`` and distributes the CPRI reset.
+
+The top's deskew, weight and symbol memories hold every word complemented, and
+the broadcast stages alternate the stored polarity, because ASAP7's flops have
+only an inverted output. The ports carry true values; only a look at memory
+contents shows the difference.
