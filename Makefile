@@ -249,6 +249,7 @@ define own_check
 endef
 
 ci:
+	python3 -m pytest -q model
 	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/b2c_slice.ci
 	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/b2c_top.ci
 	$(MAKE) place-slice
