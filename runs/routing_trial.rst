@@ -50,3 +50,27 @@ buffer column pitch, has to change before routing (a wider and shorter slice,
 with the top's columns spaced to match), and the corner turns' wiring should be
 looked at in the RTL. This is a floorplan decision for the first full pass; no
 timing figure of the routed slice is claimed here.
+
+Outline trials
+--------------
+
+To see how far the outline alone moves the overflow, the same slice RTL and
+scripts were placed again with only the slice's width changed (the height
+follows from 56% utilization) and globally routed straight after placement,
+without a tree (commit b814ed7 with ``die_width`` edited in a scratch build,
+not committed):
+
+===================  ==========  ==========  ===============  ==================
+Outline (um)         M3 usage    M5 usage    Total overflow   Die above 100%
+===================  ==========  ==========  ===============  ==================
+65.988 x 267.030     134.6%      135.5%      543,194          64%
+99.954 x 175.230     92.8%       98.1%       227,756          --
+131.976 x 132.570    80.4%       82.7%       80,817           44%
+===================  ==========  ==========  ===============  ==================
+
+Even a square slice leaves a hot spot of about 200% beside the delay-line SRAM,
+and eight slices of 132 um no longer fit a top of 52% utilization at 1.6:1
+(the row alone would be about 1,150 um wide). The slice's wiring has to come
+down as well, so the first full pass starts with the transform's corner turns
+and the SRAM's place, and then fixes the outline of both levels together.
+Asking the placer for routability in addition gave the same placement.
