@@ -6,11 +6,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rows and straps
+# M5 straps stand twice as far apart as the M6 ones, because M5 is one of the
+# two vertical layers that the slice's wires crowd.
 # The M6 straps are the slice's supply pins, where the top lands its M7 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

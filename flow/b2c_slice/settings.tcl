@@ -1,13 +1,16 @@
 # Lane slice settings, by stage
 
 # Floorplan
-# The width follows the slice pitch at the top (one symbol-buffer column), and
-# the height follows from the utilization target over cells and the SRAM.
+# The width is the most that four columns of slices leave in the top's core
+# at its aspect ratio. A wide, low slice keeps the vertical layers (M3, M5),
+# which most of its wires take, below about 60% at global route, where a 66 um
+# wide slice overflowed at 135%. The height follows from the utilization
+# target over cells and the SRAM.
 set utilization 0.56
-set die_width 66.0
+set die_width 200.0
 set core_margin 1.08
 set macro_halo 2.0
-set sram_north_gap 10.8
+set sram_south_gap 2.16
 set tap_distance 25
 
 # Pins
