@@ -45,6 +45,7 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
 PORT_BUFFER := BUFx4_ASAP7_75t_$(firstword $(VT_TAGS))
+LOCKUP_CELL := DLLx1_ASAP7_75t_$(firstword $(VT_TAGS))
 
 # Cells left out
 # DFFHQx4 has no scan twin, scan flops come only from the scan swap, and
@@ -58,7 +59,7 @@ SYNTH_CELL_LIBS := $(SLOW_CELL_LIBS)
 SYNTH_MACRO_LIBS := $(SRAM_LIBS)
 SDC_HELPER_DIR := /opt/signoff
 export SYNTH_CELL_LIBS SYNTH_DONT_USE SDC_HELPER_DIR
-export PLATFORM_DIR TECH_LEF CELL_LEFS TAP_CELL PORT_BUFFER DONT_USE_CELLS
+export PLATFORM_DIR TECH_LEF CELL_LEFS TAP_CELL PORT_BUFFER LOCKUP_CELL DONT_USE_CELLS
 
 # Levels
 COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
@@ -104,7 +105,7 @@ $(2)/grid.odb: $(2)/grid.stamp
 	    $$(PNR) flow/grid.tcl 2>&1 | tee $(2)/grid.log
 
 $(2)/place.stamp: FORCE $(2)/grid.odb
-	$$(call stamp,$$@,$(2)/grid.odb $(3) $(call PLACE_SCRIPTS,$(1)),$(4) $(6) $$(THREADS) $$(PNR_VERSION))
+	$$(call stamp,$$@,$(2)/grid.odb $(3) $(call PLACE_SCRIPTS,$(1)),$(4) $(6) $$(LOCKUP_CELL) $$(THREADS) $$(PNR_VERSION))
 $(2)/placed.odb: $(2)/place.stamp
 	rm -f $$@ $(2)/placed.def
 	LEVEL=$(1) BUILD_DIR=$(2) SDC=$(3) LIBERTY_FILES="$(4)" $(6) \

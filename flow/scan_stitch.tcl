@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set port_buffer [$db findMaster $::env(PORT_BUFFER)]
+set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
 
 proc is_scan_flop {master} {
     return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
@@ -54,10 +55,29 @@ proc place_beside {inst bterm} {
     $inst setPlacementStatus PLACED
 }
 
+# Clock branch of a flop, the output of its clock gate or else its domain
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set name [[[$driver getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $name]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            return [$net getName]
+        }
+    }
+}
+
 # Flop order
-# Flops go clock domain by clock domain and, within a domain, along a snake
-# over the rows, so that neighbours in a chain are neighbours on the die and a
-# chain changes domain only where a domain ends.
+# Flops go clock domain by clock domain, within a domain clock branch by
+# branch, and within a branch along a snake over the rows. Neighbours in a
+# chain are then neighbours on the die and on the clock tree. Mixing the
+# branches of the transform's step gates with the rest of the core domain left
+# about 3,700 shift-mode hold misses after the tree.
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![is_scan_flop [$inst getMaster]]} {
@@ -66,15 +86,21 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set row [expr {int([ord::dbu_to_microns $y] / $row_height)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    dict lappend flops [clock_root $inst] [list $row $along $inst]
+    dict lappend flops [list [clock_root $inst] [clock_branch $inst]] [list $row $along $inst]
 }
 
 set order {}
-foreach domain [lsort [dict keys $flops]] {
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops $domain]]] {
+set domain ""
+foreach key [lsort [dict keys $flops]] {
+    if {[lindex $key 0] ne $domain} {
+        set domain [lindex $key 0]
+        puts "scan stitch: domain $domain"
+    }
+    set entries [dict get $flops $key]
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $entries]] {
         lappend order [lindex $entry 2]
     }
-    puts [format "scan stitch: %6d flops on %s" [llength [dict get $flops $domain]] $domain]
+    puts [format "scan stitch: %6d flops on branch %s" [llength $entries] [lindex $key 1]]
 }
 
 # Chains of equal length
@@ -114,11 +140,28 @@ foreach index $scan_chains {
     [$in_buffer findITerm Y] connect $net
     place_beside $in_buffer $in_port
 
+    # A lockup latch, open while the clock of the last flop is low, stands
+    # wherever the chain changes clock domain. It holds the shifted bit for half
+    # a scan period, more than the skew between the domains' trees.
+    set previous ""
+    set lockups 0
     foreach flop $chain {
+        if {$previous ne "" && [clock_root $previous] ne [clock_root $flop]} {
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${index}_$lockups"]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "scan_lockup_${index}_${lockups}_q"]
+            [$latch findITerm Q] connect $net
+            lassign [$previous getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
         set si [$flop findITerm SI]
         $si disconnect
         $si connect $net
         set net [output_net $flop QN]
+        set previous $flop
     }
 
     # Scan output, in place of the tie cell of the RTL
@@ -142,5 +185,5 @@ foreach index $scan_chains {
         odb::dbNet_destroy $tie_net
     }
 
-    puts "scan stitch: chain $index has [llength $chain] flops, ending at [[lindex $chain end] getName]"
+    puts "scan stitch: chain $index has [llength $chain] flops and $lockups lockup latches, ending at [[lindex $chain end] getName]"
 }
