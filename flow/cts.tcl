@@ -19,6 +19,11 @@ foreach lib $fast_libraries {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold repair may take the kit's delay cells (HB1 to HB4), which the pattern
+# for weak cells bars elsewhere. Each gives the delay of several small
+# buffers, and the shift mode needed about 5,700 buffers without them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/cts_settings.tcl
 
