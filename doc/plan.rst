@@ -204,34 +204,47 @@ already filled, never on FIFO not-empty.
 Floorplan
 ---------
 
-The die is a wide rectangle near 1.6:1 with three rows. The slice row lies along
-the south edge, eight slices in lane order with plain channels of at most 12 um,
-each directly above its lane pins. A band of top logic runs above the slices. It
-holds each lane's deskew SRAM over its slice, the release register and the two
-weight banks at the centre, the broadcast pipeline along the band, and each
-slice's symbol port. The north row holds the symbol buffers, four over each slice
-in two facing pairs. The left SRAM of a pair is mirrored (MY) so that both face a
-channel in the middle of the column, where their registers sit. CPRI wires run
-north from the slices over the SRAMs on M5 and M7 (the SRAMs block M1 to M4). All
-SRAMs stay in R0 or MY.
+The die is a wide rectangle near 1.6:1. The eight slices stand in four columns
+of two, with plain channels of 10.8 um between columns. Lanes 0, 2, 4 and 6 take
+the south row and lanes 1, 3, 5 and 7 the north row, so that each column serves
+the two lanes whose pins lie under it, lane order running west to east along
+the south edge and the CPRI outputs in the same order along the north edge. The
+north row is mirrored (MX), so that every slice faces the middle of the die with
+its north edge, which carries the broadcast, the beam word and the symbol-buffer
+buses. Right beside that edge lie the slice's four symbol buffers in two facing
+pairs. The left SRAM of a pair is mirrored (MY) so that both face a channel in
+the middle of the pair, where the symbol port's registers sit. The middle band
+between the two rows of symbol buffers holds each column's two deskew SRAMs at
+the column's centre, the release register and the two weight banks at the die's
+centre, and the broadcast pipeline along the band.
 
-A slice's north edge carries about 930 pins (three 256-bit buses, the beam word,
-addresses and tags), more than the 687 slots of M5 alone along a 66 um edge at two
-tracks, so north pins use M3 and M5. The outline of each level comes from its
-starting utilization (56% in the slice, 52% at the top, counting standard cells,
-SRAMs and slices over the core area) and is fixed at RTL freeze.
+A slice is wide and low (about 200 x 88 um). Most of its wires run north and
+south between its north-edge pins and the transform, so it is as wide as four
+columns allow. A first slice of 66 x 267 um, one column of a single row,
+overflowed both vertical layers (M3 and M5) at about 135% at global route. The
+lanes enter a slice on its west edge and the CPRI outputs leave on its east
+edge, so both rows reach the column's side channels in the same way. A north-row
+slice's lanes run about 450 um up its west channel and a south-row slice's CPRI
+outputs as far up its east channel, on M3, M5 and M7. The delay-line SRAM sits
+in the slice's south-east corner, beside the CPRI pins.
+
+A slice's north edge carries about 900 pins (three 256-bit buses, the beam word,
+addresses and tags), so north pins use M3 and M5. The outline of each level
+comes from its starting utilization (56% in the slice, 52% at the top, counting
+standard cells, SRAMs and slices over the core area) and is fixed at RTL freeze.
 
 Clock trees and power
 ---------------------
 
-core_clk enters at the south centre, runs north in the channel between slices 3
-and 4 to the band, and spreads as an H-tree along the band to each column, where
-it feeds the slice pin, the deskew and symbol SRAMs and the top's registers. The
-top balances its own sinks to the slice pin latency plus the slice's internal
-latency, so skew stays within 100 ps across both levels and insertion within
-595 ps. cpri_clk enters at the north centre and is balanced to every slice pin in
-the same way. Each lane clock has its own short tree from its south pin, within
-350 ps of the slice pin and 80 ps of skew.
+core_clk enters at the south centre, runs north in the channel between columns
+1 and 2 to the middle band, and spreads as an H-tree along the band to each
+column, where it feeds both slice pins, the deskew and symbol SRAMs and the
+top's registers. The top balances its own sinks to the slice pin latency plus
+the slice's internal latency, so skew stays within 100 ps across both levels
+and insertion within 595 ps. cpri_clk enters at the north centre and is
+balanced to every slice pin in the same way. Each lane clock runs beside its
+lane's data to its slice and has its own short tree from the slice pin, within
+350 ps of that pin and 80 ps of skew.
 
 The SRAMs ask for 50 ps of hold at every corner, which a register beside the SRAM
 misses at the fast corner. The SRAM clock pins are therefore tapped about 60 ps
@@ -276,10 +289,12 @@ A path across the slice boundary also carries up to 100 ps of skew and gets abou
 two-cycle multiplier has 2 x 720 ps. An SRAM read (218 ps, 240 with its 10%
 derate) goes to a register beside it. Each register stage of the broadcast and of
 the symbol ports covers at most about 250 um of buffered wire, which sets the
-three broadcast stages (die centre, half, slice edge) on a die about 700 um wide.
+three broadcast stages (die centre, column, slice edge), where the farthest slice
+edge lies about 490 um from the centre along the wires.
 Lane inputs are timed against the clock at the pin, so a lane tree of up to
-350 ps needs hold delay on inputs that arrive 0.15 ns after the clock, and the
-first lane registers sit beside the south pins.
+350 ps needs hold delay on inputs that arrive 0.15 ns after the clock. A lane's
+data and clock take the same way to its slice, so the wire to a north-row slice
+delays both alike.
 
 Fixed latencies
 ---------------

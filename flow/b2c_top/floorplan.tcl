@@ -24,17 +24,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline from the utilization target at the planned aspect ratio. Where the
-# rows of slices, band and symbol buffers need more height, the height grows
-# and the width shrinks to keep the target, down to eight slice pitches.
+# Outline from the utilization target at the planned aspect ratio. Each of
+# the four columns holds two slices, a row of symbol buffers beside each and,
+# in the middle band, its deskew SRAMs. Where the column needs more height, the
+# height grows and the width shrinks to keep the target, down to four slice
+# pitches.
 set core_area [expr {($cell_area + $block_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 
 set slice_pitch [expr {$slice_width + $slice_channel}]
-set least_width [expr {8 * $slice_pitch}]
-set least_height [expr {$slice_south_gap + $slice_height + $band_gap + $symbol_height \
-    + $band_gap + 2 * $symbol_height + $pair_gap + $north_gap}]
+set least_width [expr {4 * $slice_pitch}]
+set least_height [expr {2 * ($slice_edge_gap + $slice_height + $band_gap + $symbol_height) \
+    + 2 * $band_gap + $symbol_height}]
 if {$core_height < $least_height} {
     set core_height $least_height
     set core_width [expr {$core_area / $core_height}]

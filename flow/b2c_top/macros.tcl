@@ -1,4 +1,9 @@
-# Slices, band SRAMs and symbol buffers
+# Slices, symbol buffers, deskew SRAMs and weight banks
+# Four columns of two slices. Lanes 0, 2, 4 and 6 take the south row and lanes
+# 1, 3, 5 and 7 the north row, which is mirrored so that both rows face the
+# middle band with their symbol-buffer edge. Each slice has its four symbol
+# buffers in a row right beside that edge, and the middle band holds the
+# deskew SRAMs of the column's two lanes and, at the centre, the weight banks.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -30,14 +35,21 @@ if {[dict size $slices] != 8} {
     error "expected 8 slices, found [dict size $slices]"
 }
 
-set row_width [expr {8 * $slice_width + 7 * $slice_channel}]
+# Columns
+set row_width [expr {4 * $slice_width + 3 * $slice_channel}]
 set row_left [expr {$centre - $row_width / 2.0}]
-set slice_y [expr {$core_bottom + $slice_south_gap}]
-set column_centre [dict create]
+set south_y [expr {$core_bottom + $slice_edge_gap}]
+set north_y [expr {$core_top - $slice_edge_gap - $slice_height}]
+set column_left [dict create]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set x [expr {$row_left + $lane * $slice_pitch}]
-    dict set column_centre $lane [expr {$x + $slice_width / 2.0}]
-    place_macro -macro_name [[dict get $slices $lane] getName] -location [list $x $slice_y] -orientation R0
+    set column [expr {$lane / 2}]
+    set x [expr {$row_left + $column * $slice_pitch}]
+    dict set column_left $lane $x
+    if {$lane % 2 == 0} {
+        place_macro -macro_name [[dict get $slices $lane] getName] -location [list $x $south_y] -orientation R0
+    } else {
+        place_macro -macro_name [[dict get $slices $lane] getName] -location [list $x $north_y] -orientation MX
+    }
 }
 
 # SRAMs by role
@@ -61,42 +73,47 @@ if {[dict size $deskew] != 8 || [dict size $symbol] != 8 || [dict size $weight] 
     error "SRAM roles: [dict size $deskew] deskew, [dict size $symbol] symbol ports, [dict size $weight] weight banks"
 }
 
-# Band: deskew SRAMs on the outer side of their columns, pins inwards
-set middle_channel [expr {$slice_pitch - 2 * $symbol_width - $column_edge_gap}]
-set band_y [expr {$slice_y + $slice_height + $band_gap}]
-for {set lane 0} {$lane < 8} {incr lane} {
-    set column_left [expr {[dict get $column_centre $lane] - $slice_pitch / 2.0}]
-    if {$lane < 4} {
-        set x [expr {$column_left + $column_edge_gap / 2.0}]
-        set orientation MY
-    } else {
-        set x [expr {$column_left + $slice_pitch - $column_edge_gap / 2.0 - $deskew_width}]
-        set orientation R0
-    }
-    place_macro -macro_name [[dict get $deskew $lane] getName] -location [list $x $band_y] -orientation $orientation
-}
-
-# Band: weight banks facing each other across the centre
-place_macro -macro_name [[dict get $weight 0] getName] \
-    -location [list [expr {$centre - $middle_channel / 2.0 - $symbol_width}] $band_y] -orientation MY
-place_macro -macro_name [[dict get $weight 1] getName] \
-    -location [list [expr {$centre + $middle_channel / 2.0}] $band_y] -orientation R0
-
-# North rows: buffers 0 and 1 in the upper pair, 2 and 3 in the lower one
+# Symbol buffers: two pairs beside each slice
 # The left SRAM of a pair is mirrored, so both have their pins on the channel
-# in the middle of the column, where the symbol port's registers go.
-set upper_y [expr {$core_top - $north_gap - $symbol_height}]
-set lower_y [expr {$upper_y - $pair_gap - $symbol_height}]
+# between them, where the symbol port's registers go. Buffers 0 and 1 form
+# the pair in the west half of the column, 2 and 3 the one in the east half.
+set south_buffer_y [expr {$south_y + $slice_height + $band_gap}]
+set north_buffer_y [expr {$north_y - $band_gap - $symbol_height}]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set x_centre [dict get $column_centre $lane]
-    foreach {buffer y} [list 0 $upper_y 1 $upper_y 2 $lower_y 3 $lower_y] {
+    set y [expr {$lane % 2 == 0 ? $south_buffer_y : $north_buffer_y}]
+    foreach buffer {0 1 2 3} {
+        set pair_centre [expr {[dict get $column_left $lane] + (2 * ($buffer / 2) + 1) * $slice_width / 4.0}]
         if {$buffer % 2 == 0} {
-            set x [expr {$x_centre - $middle_channel / 2.0 - $symbol_width}]
+            set x [expr {$pair_centre - $pair_channel / 2.0 - $symbol_width}]
             set orientation MY
         } else {
-            set x [expr {$x_centre + $middle_channel / 2.0}]
+            set x [expr {$pair_centre + $pair_channel / 2.0}]
             set orientation R0
         }
         place_macro -macro_name [[dict get $symbol $lane $buffer] getName] -location [list $x $y] -orientation $orientation
     }
 }
+
+# Middle band: deskew SRAMs at their column's centre, pins inwards
+set band_bottom [expr {$south_buffer_y + $symbol_height}]
+set band_top $north_buffer_y
+set band_centre [expr {($band_bottom + $band_top) / 2.0}]
+for {set lane 0} {$lane < 8} {incr lane} {
+    set column_centre [expr {[dict get $column_left $lane] + $slice_width / 2.0}]
+    set y [expr {$band_centre - $deskew_height / 2.0}]
+    if {$lane % 2 == 0} {
+        set x [expr {$column_centre - $pair_channel / 2.0 - $deskew_width}]
+        set orientation MY
+    } else {
+        set x [expr {$column_centre + $pair_channel / 2.0}]
+        set orientation R0
+    }
+    place_macro -macro_name [[dict get $deskew $lane] getName] -location [list $x $y] -orientation $orientation
+}
+
+# Middle band: weight banks facing each other across the die's centre
+set y [expr {$band_centre - $symbol_height / 2.0}]
+place_macro -macro_name [[dict get $weight 0] getName] \
+    -location [list [expr {$centre - $pair_channel / 2.0 - $symbol_width}] $y] -orientation MY
+place_macro -macro_name [[dict get $weight 1] getName] \
+    -location [list [expr {$centre + $pair_channel / 2.0}] $y] -orientation R0

@@ -2,19 +2,17 @@
 
 # Floorplan
 # The outline follows the utilization target over the top's cells, its SRAMs
-# and the eight slices, at the aspect ratio of the plan. Channels between the
-# slices are at most 12 um, and each symbol-buffer column has the slice pitch.
+# and the eight slices, at the aspect ratio of the plan. The slices stand in
+# four columns of two, with channels of at most 12 um between columns.
 set utilization 0.52
 set aspect_ratio 1.6
 set core_margin 2.16
 set macro_halo 2.0
 set tap_distance 25
 set slice_channel 10.8
-set slice_south_gap 2.16
+set slice_edge_gap 2.16
 set band_gap 8.64
-set pair_gap 4.32
-set north_gap 4.32
-set column_edge_gap 1.08
+set pair_channel 16.2
 
 # Macro roles, from the instance names of the RTL
 # The database escapes the brackets of generate names (gen_lane\[3\]).
