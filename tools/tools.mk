@@ -13,6 +13,20 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # Verilator testbench build
 VERILATE = poppy verilate
 
+# Four-state simulation, compiled and run at once: $(call simulate,TOP,FILES,DEFINES,PLUSARGS)
+# It exits non-zero on $error, $fatal or a failed assertion.
+SIM_THREADS := 4
+SIM_SEED ?= 1
+simulate = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --seed $(SIM_SEED) \
+    $(addprefix +define+,$(3)) --top $(1) $(2) $(4)
+
+# A cell netlist runs at zero delay, without the cells' timing paths and checks
+simulate_cells = $(call simulate,$(1),-nospecify $(2),$(3),$(4))
+
+# MODULE and all below it run in two states from a random start drawn from
+# START: $(call simulate_random_start,TOP,FILES,MODULE,START,DEFINES,PLUSARGS)
+simulate_random_start = $(call simulate,$(1),--two-state=random:$(4) --two-state-module $(3) $(2),$(5),$(6))
+
 # Equivalence of the slice's last netlist with its RTL
 # The reference and the netlist copy both lose scan_out: the RTL ties it low,
 # and the netlist will carry the stitched chains there. The job runs in the
