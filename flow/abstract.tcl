@@ -1,6 +1,11 @@
-# Slice abstract for the top
-# Every layer that the slice uses is blocked over its whole area, so the top
-# routes over it only on M7 and reaches it only at its pins.
+# Abstract LEF of a hardened level
+# Every layer that the block uses is blocked over its whole area, so the level
+# above routes over it only on the layers above and reaches it only at its
+# pins. DATABASE and VIEWS_DIR default to the placed slice and its folder.
 
-read_db $::env(BUILD_DIR)/placed.odb
-write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/b2c_slice.lef
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(BUILD_DIR)/placed.odb"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $::env(BUILD_DIR)}]
+
+read_db $database
+file mkdir $views_dir
+write_abstract_lef -bloat_occupied_layers $views_dir/[[ord::get_db_block] getName].lef

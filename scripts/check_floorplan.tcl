@@ -3,6 +3,8 @@
 # with DEF and SETTINGS defaulting to build/LEVEL/placed.def and
 # flow/LEVEL/settings.tcl
 
+source [file join [file dirname [info script]] utilization.tcl]
+
 set passed 0
 set failed 0
 
@@ -45,14 +47,13 @@ set plans {
         top_layer M6
         chains 4
         ports {
-            {lane_*} south any
-            {core_clk bcast_* beam_* sbuf_* slot_start cpri_clk cpri_start cpri_iq* cpri_valid} north {M3 M5}
-            {ring_clk ring_in_* core_rst_n cpri_rst_n ring_rst_n scan_* test_mode} west any
-            {ring_out_*} east any
+            {lane_*} west any
+            {core_clk bcast_* beam_* sbuf_* slot_start} north {M3 M5}
+            {cpri_clk cpri_rst_n cpri_start cpri_iq* cpri_valid} east any
+            {ring_* core_rst_n ring_rst_n scan_* test_mode} south any
         }
     }
     b2c_top {
-        utilization 0.52
         top_layer M7
         chains 4
         ports {
@@ -133,24 +134,21 @@ if {$max_layer eq "NULL"} {
 }
 
 # Utilization
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     } else {
-        set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
     }
 }
-set planned [dict get $plan utilization]
-set measured [expr {($cell_area + $macro_area) / $core_area}]
+set areas [level_utilization $block]
+set core_area [dict get $areas core_area]
+set cell_area [dict get $areas cell_area]
+set macro_area [dict get $areas macro_area]
+set measured [dict get $areas utilization]
+set planned [dict get $utilization_plan $level]
 report [expr {abs($settings::utilization - $planned) < 1e-6}] utilization_setting \
     "the flow sets [format %.1f [expr {100 * $settings::utilization}]]%, the plan [format %.1f [expr {100 * $planned}]]%"
 report [expr {abs($measured - $planned) <= $utilization_margin + 1e-9}] utilization \
@@ -172,7 +170,7 @@ foreach inst $macros {
         lappend outside [$inst getName]
     }
     set orient [$inst getOrient]
-    if {$orient ni {R0 MY}} {
+    if {$orient ni {R0 MY MX}} {
         lappend turned "[$inst getName] ($orient)"
     }
     lappend halo_boxes [list [$inst getName] [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
@@ -181,7 +179,7 @@ report [expr {[llength $macros] > 0}] macros_found "[llength $macros] macros"
 report [expr {[llength $outside] == 0}] macros_in_core \
     [expr {[llength $outside] ? "outside the core: [some $outside]" : "every macro lies inside the core"}]
 report [expr {[llength $turned] == 0}] macro_orientation \
-    [expr {[llength $turned] ? "not R0 or MY: [some $turned]" : "every macro is R0 (N) or MY (FN)"}]
+    [expr {[llength $turned] ? "not R0, MY or MX: [some $turned]" : "every macro is R0 (N), MY (FN) or MX (FS)"}]
 
 set intruders {}
 foreach inst $cells {
@@ -318,8 +316,9 @@ proc mean_x {pattern} {
 }
 
 if {$level eq "b2c_top"} {
-    # Each slice stands right above its lane pins, and the lanes and the CPRI
-    # outputs run from west to east in lane order.
+    # Each lane's pins lie under its slice's column, in the west half for the
+    # south row's even lanes and the east half for the north row's odd ones,
+    # and the lanes and the CPRI outputs run from west to east in lane order.
     set strays {}
     set disorder {}
     set last_lane -1e9
@@ -331,9 +330,12 @@ if {$level eq "b2c_top"} {
             continue
         }
         lassign $span x0 x1
+        set half [expr {($x1 - $x0) / 2.0}]
+        set x0 [expr {$x0 + ($lane % 2) * $half}]
+        set x1 [expr {$x0 + $half}]
         dict for {name x} $pin_x {
             if {[regexp "^lane(_clk)?${lane}(_|\$)" $name] && ($x < $x0 || $x > $x1)} {
-                lappend strays "$name at [format %.1f $x] um, outside u_slice$lane"
+                lappend strays "$name at [format %.1f $x] um, outside its half of u_slice$lane's column"
             }
         }
         set lane_x [mean_x "lane${lane}_*"]
@@ -350,11 +352,12 @@ if {$level eq "b2c_top"} {
         }
     }
     report [expr {[llength $strays] == 0}] lanes_under_slices \
-        [expr {[llength $strays] ? [some $strays] : "every lane's pins lie under its slice"}]
+        [expr {[llength $strays] ? [some $strays] : "every lane's pins lie under its half of its slice's column"}]
     report [expr {[llength $disorder] == 0}] lane_order \
         [expr {[llength $disorder] ? "out of order from west to east: [some $disorder]" : "lanes and CPRI outputs in lane order from west to east"}]
 
-    # The core clock enters in the channel between slices 3 and 4, and the
+    # The core clock enters in the channel between columns 1 and 2 (slices 3
+    # and 4), and the
     # CPRI clock at the middle of the north edge.
     set middle [um [expr {([$die xMin] + [$die xMax]) / 2}]]
     foreach clock {core_clk cpri_clk} {
@@ -379,7 +382,7 @@ if {$level eq "b2c_top"} {
 
 # Scan chains
 # A chain runs from scan_in[i] through the SI pins of scan flops to
-# scan_out[i]. Buffers and inverters on the way are passed, and at the top a
+# scan_out[i]. Buffers, inverters and lockup latches on the way are passed, and at the top a
 # slice passes scan_in[k] through to its own scan_out[k].
 proc is_scan_flop {master} {
     return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
@@ -387,6 +390,11 @@ proc is_scan_flop {master} {
 
 proc is_repeater {master} {
     return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+# Lockup latches stand where a chain changes clock domain
+proc is_lockup {master pin} {
+    return [expr {[string match DLL* [$master getName]] && $pin eq "D"}]
 }
 
 proc output_net {inst} {
@@ -429,7 +437,7 @@ proc chain_sinks {net from} {
                 }
             } elseif {[$master isBlock] && [string match scan_in* $pin]} {
                 lappend found [list block $iterm]
-            } elseif {[is_repeater $master]} {
+            } elseif {[is_repeater $master] || [is_lockup $master $pin]} {
                 set next [output_net $inst]
                 if {$next ne ""} {
                     lappend queue $next

@@ -1,0 +1,121 @@
+# Hand-off views of the routed levels, included by the Makefile
+#
+# Each level's views are written from its routed database and the files that
+# the routing stage wrote beside it, into its own views folder. Both folders
+# can be set on make's command line, so that a trial can read a database from
+# elsewhere and write its views away from the level's build folder. Only
+# BUILD is read here outside recipes, so the Makefile may include this file
+# before or after it sets the kit and the stamp macro.
+
+SLICE_ROUTED_DIR ?= $(BUILD)/b2c_slice
+SLICE_VIEWS_DIR ?= $(SLICE_ROUTED_DIR)/views
+TOP_ROUTED_DIR ?= $(BUILD)/b2c_top
+TOP_VIEWS_DIR ?= $(TOP_ROUTED_DIR)/views
+VIEW_CORNERS := ss tt ff
+
+view_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# Views of one level: $(1) level, $(2) routed folder, $(3) views folder,
+# $(4) functional SDC, $(5) shift SDC, $(6) hardened blocks' models that the
+# level reads, with % for the corner, $(7) name of the routing layer settings
+define level_views
+$(2)/final.spef: $(2)/route.odb ;
+
+$(3)/$(1).gds: $(2)/final.gds
+	mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/$(1).spef: $(2)/final.spef
+	mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/$(1).func.sdc: $(4)
+	mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/$(1).shift.sdc: $(5)
+	mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/abstract.stamp: FORCE $(2)/route.odb
+	$$(call stamp,$$@,$(2)/route.odb flow/abstract.tcl,$$(PNR_VERSION))
+$(3)/$(1).lef: $(3)/abstract.stamp
+	rm -f $$@
+	DATABASE=$(2)/route.odb VIEWS_DIR=$(3) \
+	    $$(PNR) flow/abstract.tcl 2>&1 | tee $(3)/abstract.log
+	test -s $$@
+
+$(3)/netlist.stamp: FORCE $(2)/route.odb
+	$$(call stamp,$$@,$(2)/route.odb flow/netlist.tcl,$$(PNR_VERSION))
+$(3)/$(1).v: $(3)/netlist.stamp
+	rm -f $$@
+	DATABASE=$(2)/route.odb VIEWS_DIR=$(3) \
+	    $$(PNR) flow/netlist.tcl 2>&1 | tee $(3)/netlist.log
+	test -s $$@
+
+# Each corner's model is written in a session of its own, with only that
+# corner's libraries loaded.
+$(3)/model_%.stamp: FORCE $(2)/route.odb $(2)/final.spef $(6)
+	$$(call stamp,$$@,$(2)/route.odb $(2)/final.spef $(4) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
+$(3)/$(1)_%.lib: $(3)/model_%.stamp
+	rm -f $$@
+	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/route.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(4) CORNER=$$* \
+	    LIBERTY_FILES="$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$(subst %,$$*,$(6))" $$($(7)) \
+	    $$(PNR) flow/timing_model.tcl 2>&1 | tee $(3)/model_$$*.log
+	test -s $$@
+
+.PRECIOUS: $(3)/model_%.stamp $(3)/$(1)_%.lib
+
+$(1)_VIEWS := $(addprefix $(3)/$(1),.gds .lef .v .spef .func.sdc .shift.sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib)
+endef
+
+$(eval $(call level_views,b2c_slice,$(SLICE_ROUTED_DIR),$(SLICE_VIEWS_DIR),constraints/b2c_slice.func.sdc,constraints/b2c_slice.shift.sdc,,SLICE_LAYERS))
+$(eval $(call level_views,b2c_top,$(TOP_ROUTED_DIR),$(TOP_VIEWS_DIR),constraints/b2c_top.func.sdc,constraints/b2c_top.shift.sdc,$(SLICE_VIEWS_DIR)/b2c_slice_%.lib,TOP_LAYERS))
+
+.PHONY: views-slice views-top
+views-slice: $(b2c_slice_VIEWS)
+views-top: $(b2c_top_VIEWS)
+
+# Checks of the hand-off
+# The SLVT share is judged over the whole design, the top and eight slices.
+# Utilization is measured on each level's floorplan and routed databases,
+# one session each, since a session holds one design. A check on a broken
+# input passes only when the check fails on it with the expected line.
+SLICE_FLOORPLAN ?= $(BUILD)/b2c_slice/floorplan.odb
+TOP_FLOORPLAN ?= $(BUILD)/b2c_top/floorplan.odb
+
+.PHONY: slvt-share slvt-share-slice slvt-share-bad utilization utilization-slice utilization-top utilization-bad
+
+slvt-share: $(TOP_VIEWS_DIR)/b2c_top.v $(SLICE_VIEWS_DIR)/b2c_slice.v
+	python3 scripts/check_slvt.py $(TOP_VIEWS_DIR)/b2c_top.v $(SLICE_VIEWS_DIR)/b2c_slice.v:8
+
+slvt-share-slice: $(SLICE_VIEWS_DIR)/b2c_slice.v
+	python3 scripts/check_slvt.py $<
+
+slvt-share-bad:
+	status=0; report=$$(python3 scripts/check_slvt.py tests/cases/slvt_bad/netlist.v) || status=$$?; \
+	    echo "$$report"; test $$status -eq 1 && grep -q '^FAIL slvt_share: 3 of 10 ' <<< "$$report"
+	@echo "the SLVT check failed on the netlist over its limit"
+
+# $(1) level, $(2) floorplan database, $(3) routed database
+define utilization_check
+	LEVEL=$(1) STAGE=floorplan DATABASE=$(2) $(PNR) scripts/check_utilization.tcl 2>&1 | grep -E '^(PASS|FAIL|INFO) '
+	LEVEL=$(1) STAGE=final DATABASE=$(3) $(PNR) scripts/check_utilization.tcl 2>&1 | grep -E '^(PASS|FAIL|INFO) '
+endef
+
+utilization: utilization-slice utilization-top
+
+utilization-slice: $(SLICE_FLOORPLAN) $(SLICE_ROUTED_DIR)/route.odb
+	$(call utilization_check,b2c_slice,$(SLICE_FLOORPLAN),$(SLICE_ROUTED_DIR)/route.odb)
+
+utilization-top: $(TOP_FLOORPLAN) $(TOP_ROUTED_DIR)/route.odb
+	$(call utilization_check,b2c_top,$(TOP_FLOORPLAN),$(TOP_ROUTED_DIR)/route.odb)
+
+# The broken slice of the floorplan check, read as a floorplan
+utilization-bad:
+	status=0; report=$$(LEVEL=b2c_slice STAGE=floorplan DEF=tests/cases/floorplan_bad/bad.def TECH_LEF="$(TECH_LEF)" \
+	    CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=tests/cases/floorplan_bad/block.lef \
+	    $(PNR) scripts/check_utilization.tcl 2>&1) || status=$$?; \
+	    grep -E '^(PASS|FAIL|INFO) ' <<< "$$report"; test $$status -eq 1 && grep -q '^FAIL utilization_floorplan: 25.6% ' <<< "$$report"
+	@echo "the utilization check failed on the broken floorplan"
