@@ -23,6 +23,9 @@ endef
 
 include tools/tools.mk
 -include flow/route.mk
+include flow/views.mk
+include scripts/checks.mk
+include scripts/timing.mk
 .DEFAULT_GOAL := place-top
 
 # Kit
@@ -132,32 +135,13 @@ $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.stamp
 
 $(eval $(call level_stages,b2c_slice,$(SLICE_DIR),$(SLICE_SDC),$(SLOW_CELL_LIBS) $(SRAM_LIBS),$(SRAM_LEFS),$(SLICE_LAYERS),0.05))
 
-# Slice views for the top
-# The abstract comes from the placed slice, and each corner's timing model is
-# written in a session of its own: with several corners loaded, a model would
-# take the slow corner's clock to output.
-$(SLICE_DIR)/abstract.stamp: FORCE $(SLICE_DIR)/placed.odb
-	$(call stamp,$@,$(SLICE_DIR)/placed.odb flow/abstract.tcl,$(PNR_VERSION))
-$(SLICE_DIR)/b2c_slice.lef: $(SLICE_DIR)/abstract.stamp
-	rm -f $@
-	BUILD_DIR=$(SLICE_DIR) $(PNR) flow/abstract.tcl 2>&1 | tee $(SLICE_DIR)/abstract.log
-
-$(SLICE_DIR)/model_%.stamp: FORCE $(SLICE_DIR)/placed.odb
-	$(call stamp,$@,$(SLICE_DIR)/placed.odb $(SLICE_SDC) flow/timing_model.tcl $(FLOW_COMMON),$(call cell_libs,$(call upper,$*)) $(SRAM_LIBS) $(PNR_VERSION))
-$(SLICE_DIR)/b2c_slice_%.lib: $(SLICE_DIR)/model_%.stamp
-	rm -f $@
-	LEVEL=b2c_slice BUILD_DIR=$(SLICE_DIR) SDC=$(SLICE_SDC) CORNER=$* \
-	    LIBERTY_FILES="$(call cell_libs,$(call upper,$*)) $(SRAM_LIBS)" $(SLICE_LAYERS) \
-	    $(PNR) flow/timing_model.tcl 2>&1 | tee $(SLICE_DIR)/model_$*.log
-
-upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
-.PRECIOUS: $(SLICE_DIR)/model_%.stamp $(SLICE_DIR)/b2c_slice_%.lib
-
 # Top
-# The top reads the slice as a hardened block: its abstract LEF and its model.
-SLICE_VIEWS := $(SLICE_DIR)/b2c_slice.lef $(foreach corner,ss tt ff,$(SLICE_DIR)/b2c_slice_$(corner).lib)
-TOP_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_DIR)/b2c_slice_ss.lib
-TOP_MACRO_LEFS := $(SRAM_LEFS) $(SLICE_DIR)/b2c_slice.lef
+# The top reads the slice as a hardened block: the abstract and the timing
+# models of the routed slice (flow/views.mk), whose clock latency the top's
+# tree balances against.
+SLICE_VIEWS := $(SLICE_VIEWS_DIR)/b2c_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS_DIR)/b2c_slice_$(corner).lib)
+TOP_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_VIEWS_DIR)/b2c_slice_ss.lib
+TOP_MACRO_LEFS := $(SRAM_LEFS) $(SLICE_VIEWS_DIR)/b2c_slice.lef
 
 $(TOP_DIR)/synth.stamp: FORCE $(SLICE_VIEWS)
 	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_VIEWS),$(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
@@ -166,6 +150,12 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	    $(SYNTH) b2c_top $(TOP_SDC) $(TOP_DIR) 2>&1 | tee $(TOP_DIR)/synth.log
 
 $(eval $(call level_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_LAYERS),0.25))
+
+# Clock tree, routing and GDS of both levels
+SLICE_SHIFT_SDC := constraints/b2c_slice.shift.sdc
+TOP_SHIFT_SDC := constraints/b2c_top.shift.sdc
+$(eval $(call route_stages,b2c_slice,$(SLICE_DIR),$(SLICE_SDC),$(SLICE_SHIFT_SDC),$(SRAM_LIBS),$(SRAM_LIBS),$(SRAM_LEFS),,SLICE_LAYERS))
+$(eval $(call route_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(TOP_SHIFT_SDC),$(SRAM_LIBS) $(SLICE_VIEWS_DIR)/b2c_slice_ss.lib,$(SRAM_LIBS) $(SLICE_VIEWS_DIR)/b2c_slice_ff.lib,$(TOP_MACRO_LEFS),$(SLICE_DIR)/final.gds,TOP_LAYERS))
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
@@ -232,6 +222,8 @@ long-test: $(TEST_DIR)/bench
 	rm -f $(TEST_DIR)/failed
 	$(foreach run,$(LONG_RUNS),$(call bench_run,$(run))$(newline))
 	test ! -e $(TEST_DIR)/failed
+
+include scripts/power.mk
 
 # Continuous integration, in this order
 # A check of our own that fails stays open while signoff/pending lists it under

@@ -63,6 +63,97 @@ report_cts -out_file $report_dir/cts_tree.txt
 # chains and between the domains, which all run on scan_clk there.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks
+# They are moved in the functional mode alone, before the shift mode joins,
+# since arrivals are taken over every scene that exists.
+# Each SRAM's clock pin moves up its own branch to the net whose driver comes
+# nearest its input registers' mean arrival less the lead. It never goes above
+# the first gate or mux, which the SRAM needs. A leaf buffer left with no load
+# is removed.
+proc mean_arrival {pins side} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc input_register_clocks {name} {
+    set clocks {}
+    foreach pin [get_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
+        if {[get_property $pin is_register_clock]} {
+            lappend clocks $pin
+        }
+    }
+    return $clocks
+}
+
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+    }
+}
+
+foreach inst $srams {
+    set name [$inst getName]
+    set input_clocks [input_register_clocks $name]
+    if {![llength $input_clocks]} {
+        error "SRAM $name has no input registers"
+    }
+    set target [expr {[mean_arrival $input_clocks max] - $sram_clock_lead}]
+    set sram_pin [$inst findITerm clk]
+    set leaf_net [$sram_pin getNet]
+    set net $leaf_net
+    set best_net $net
+    set best_gap 1e9
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set driver_inst [$driver getInst]
+        set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+        set gap [expr {abs([get_property $driver_pin arrival_max_rise] - $target)}]
+        if {$gap < $best_gap} {
+            set best_net $net
+            set best_gap $gap
+        }
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+            break
+        }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    if {$best_net ne $leaf_net} {
+        $sram_pin disconnect
+        $sram_pin connect $best_net
+        if {[llength [$leaf_net getITerms]] == 1} {
+            odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
+            odb::dbNet_destroy $leaf_net
+        }
+    }
+}
+estimate_parasitics -placement
+
+set report [open $report_dir/cts_sram.txt w]
+puts $report [format "%-60s %8s %8s %8s %8s %8s %8s" SRAM "reg max" "SRAM max" "lead" "reg min" "SRAM min" "lead"]
+foreach inst $srams {
+    set name [$inst getName]
+    set input_clocks [input_register_clocks $name]
+    set line [format "%-60s" $name]
+    foreach side {max min} {
+        set registers [mean_arrival $input_clocks $side]
+        set sram [get_property [get_pins $name/clk] arrival_${side}_rise]
+        append line [format " %8.1f %8.1f %8.1f" $registers $sram [expr {$registers - $sram}]]
+    }
+    puts $report $line
+}
+close $report
+
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libraries
 define_scene shift_fast -mode shift -liberty $fast_libraries
@@ -89,67 +180,6 @@ proc report_scenes {file} {
 }
 report_scenes $report_dir/cts_before_repair.txt
 
-# Delay-line SRAM clock
-# The SRAM pin moves up its own gated branch to the net whose driver comes
-# nearest its input registers' mean arrival less the lead. It never goes above
-# the clock gate, which the SRAM needs.
-proc mean_arrival {pins side} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
-set sram_clock [get_pins $sram_instance/clk]
-set sram_input_clocks {}
-foreach pin [get_fanin -to [get_pins $sram_instance/*_in*] -startpoints_only -flat] {
-    if {[get_property $pin is_register_clock]} {
-        lappend sram_input_clocks $pin
-    }
-}
-set sram_target [expr {[mean_arrival $sram_input_clocks max] - $sram_clock_lead}]
-
-set block [ord::get_db_block]
-set sram_pin [[$block findInst $sram_instance] findITerm clk]
-set leaf_net [$sram_pin getNet]
-set net $leaf_net
-set best_net $net
-set best_gap 1e9
-while {1} {
-    set driver [$net getFirstOutput]
-    set driver_inst [$driver getInst]
-    set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
-    set gap [expr {abs([get_property $driver_pin arrival_max_rise] - $sram_target)}]
-    if {$gap < $best_gap} {
-        set best_net $net
-        set best_gap $gap
-    }
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
-        break
-    }
-    set net [[$driver_inst findITerm A] getNet]
-}
-if {$best_net ne $leaf_net} {
-    $sram_pin disconnect
-    $sram_pin connect $best_net
-    set leaf_driver [[$leaf_net getFirstOutput] getInst]
-    if {[llength [$leaf_net getITerms]] == 1} {
-        odb::dbInst_destroy $leaf_driver
-        odb::dbNet_destroy $leaf_net
-    }
-}
-estimate_parasitics -placement
-
-set report [open $report_dir/cts_sram.txt w]
-puts $report "SRAM clock pin on [$best_net getName], [llength $sram_input_clocks] input registers"
-foreach side {max min} {
-    set registers [mean_arrival $sram_input_clocks $side]
-    set sram [get_property $sram_clock arrival_${side}_rise]
-    puts $report [format "%s arrival: input registers %.1f ps, SRAM clock pin %.1f ps, lead %.1f ps" \
-        $side $registers $sram [expr {$registers - $sram}]]
-}
-close $report
 
 # Repair
 repair_design

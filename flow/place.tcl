@@ -10,6 +10,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
+
+# Nets of more than 16 loads get buffer trees here. Left to timing repair,
+# the symbol ports' 256-way read selects became chains of 30 buffers, 330 ps
+# over the period.
+set_max_fanout 16 [current_design]
 repair_design
 
 # Setup repair before the tree, on ideal clocks, so that placed timing shows

@@ -13,7 +13,6 @@ set clock_wire_layer M5
 # Delay-line SRAM
 # Its clock pin is taken off the leaves of the CPRI tree and put on an earlier
 # net of its own branch, so that its 50 ps hold needs few buffers.
-set sram_instance u_delay_line.u_sram.u_ram
 set sram_clock_lead 60
 
 # Repair after the tree
