@@ -3,7 +3,9 @@ Design review
 
 The plan was read, before design work, for three kinds of failure each on its
 own: ordinary operation, limits and mode changes, and the budgets. A second
-reading against the requirements added cases S1 to S5. Each row gives the failing
+reading against the requirements added cases S1 to S5, and a reading of the
+floorplan of four columns of two slices, by a reader new to the plan, added F1
+to F8. Each row gives the failing
 case, its severity, the fix that is now in the specification, and the test or run
 that covers it. No requirement was eased.
 
@@ -57,4 +59,28 @@ S4     serious   Clocking the SRAMs 60 ps after their input    The SRAMs are clo
 S5     serious   A frame with a corrupted startPrbu wrote      Writes to present words are refused and       bench ``skew_ppm`` (corrupted
                  over samples of a passed frame, and its FCS   counted; a failed frame clears only the       header frame); top unit test of
                  failure then cleared them as well.            words it wrote.                               the deskew
+F1     serious   At pace 16, 2 us of skew is 266 positions     The pace-16 envelope is 19 PRBs (228          documents only; no bench run has a
+                 and 100 ns is 13, so a 20-PRB frame's last    samples), whose last sample stays within 511  20-PRB frame 2 us early at pace 16
+                 sample is 505 ahead against 498.              less 13.                                      (listed)
+F2     serious   A symbol-buffer read and write in one cycle   The top answers such a read with zeros, so    assertion ``no_blocked_read`` in
+                 were said never to meet in one buffer, but    it must never happen: a bound assertion       ``make test`` and ``make long-
+                 no check held the slice's scheduler to it.    fails on it in every run.                     test`` (8 runs, never fired)
+F3     minor     A 60 ps SRAM clock lead, counted as skew,     The skew limit holds between registers; the   ``cts_sram.txt`` of each tree run;
+                 leaves 40 ps for the rest of the tree.        lead is a planned offset and is reported      hold sign-off
+                                                               apart.
+F4     serious   core_clk insertion of 595 ps has no split     Measured first: the routed slice takes about  flat timing (``make flat-
+                 between the levels, with about 930 um of      400 ps from its pin, which leaves the top     timing``); ``signoff/pending``
+                 wire from the pin to the farthest register.   about 200 ps. A miss is listed with its
+                                                               figure.
+F5     minor     The interface still gave the slice's lanes    The slice's edges in the interface follow     floorplan check in CI
+                 and CPRI outputs on the south and north       the floorplan (lanes west, CPRI east, ring
+                 edges.                                        and scan south).
+F6     minor     A realistic cell mix would fill only about    Not a fault: the outline comes from the       floorplan of the slice (55.9%)
+                 45% of 200 x 88 um.                           synthesized area, 8,762 um2 of cells and 702
+                                                               um2 of SRAM at 56%.
+F7     minor     A north-row slice's lane clock and data run   Clock and data take one path, and the         flat timing, lane inputs
+                 480 um, and 5% OCV can set them about 24 ps   slice's input window is judged on the flat
+                 apart.                                        layout.
+F8     minor     Broadcast hops of 316 and 280 um break the    The stage rule is restated by distance; the   placed and routed timing of the
+                 plan's 250 um a stage.                        hops meet timing with room to spare.          top
 =====  ========  ============================================  ============================================  ==================================

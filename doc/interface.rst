@@ -82,12 +82,12 @@ never overrides.
 =========================  =====  =======  =====================================
 Port                       Dir    Edge     Function
 =========================  =====  =======  =====================================
-``lane_clk``               in     south    the lane's recovered clock
-``lane_rst_n``             in     south    lane reset, asynchronous
-``lane_data[63:0]``        in     south    decoded block
-``lane_ctrl[7:0]``         in     south    control mask
+``lane_clk``               in     west     the lane's recovered clock
+``lane_rst_n``             in     west     lane reset, asynchronous
+``lane_data[63:0]``        in     west     decoded block
+``lane_ctrl[7:0]``         in     west     control mask
 ``core_clk``               in     north    core clock
-``core_rst_n``             in     west     core reset, synchronous to ``core_clk``
+``core_rst_n``             in     south    core reset, synchronous to ``core_clk``
 ``bcast_valid``            in     north    broadcast transfer valid
 ``bcast_kind``             in     north    0 vector, 1 weight row
 ``bcast_tag[15:0]``        in     north    transfer tag (below)
@@ -104,22 +104,22 @@ Port                       Dir    Edge     Function
 ``sbuf_wr_addr[9:0]``      out    north    buffer in 9:8, word in 7:0
 ``sbuf_wr_data[255:0]``    out    north    write data
 ``slot_start``             in     north    one core cycle high: output stream start
-``cpri_clk``               in     north    CPRI clock
-``cpri_rst_n``             in     west     CPRI reset, synchronous to ``cpri_clk``
-``cpri_start``             in     north    one CPRI cycle high: output slot start
-``cpri_iq[31:0]``          out    north    antenna sample
-``cpri_valid``             out    north    sample valid
-``ring_clk``               in     west     ring clock
-``ring_rst_n``             in     west     ring reset, synchronous to ``ring_clk``
-``ring_in_valid``          in     west     ring byte from the previous node
-``ring_in_data[7:0]``      in     west
-``ring_out_valid``         out    east     ring byte to the next node
-``ring_out_data[7:0]``     out    east
-``scan_clk``               in     west
-``scan_en``                in     west
-``test_mode``              in     west
-``scan_in[3:0]``           in     west     the slice's four chains
-``scan_out[3:0]``          out    west
+``cpri_clk``               in     east     CPRI clock
+``cpri_rst_n``             in     east     CPRI reset, synchronous to ``cpri_clk``
+``cpri_start``             in     east     one CPRI cycle high: output slot start
+``cpri_iq[31:0]``          out    east     antenna sample
+``cpri_valid``             out    east     sample valid
+``ring_clk``               in     south    ring clock
+``ring_rst_n``             in     south    ring reset, synchronous to ``ring_clk``
+``ring_in_valid``          in     south    ring byte from the previous node
+``ring_in_data[7:0]``      in     south
+``ring_out_valid``         out    south    ring byte to the next node
+``ring_out_data[7:0]``     out    south
+``scan_clk``               in     south
+``scan_en``                in     south
+``test_mode``              in     south
+``scan_in[3:0]``           in     south    the slice's four chains
+``scan_out[3:0]``          out    south
 =========================  =====  =======  =====================================
 
 Resets
@@ -227,7 +227,7 @@ arrives more than 511 positions, less the 100 ns, ahead of the release. At the
 mean pace of 11.5 cycles (``REL_PACE = 23``) 2 us of skew is 185 samples, so
 frames of up to 26 PRBs (312 samples) arriving any time from 2 us before their
 release onwards stay inside 512. At the fastest pace of 8 cycles 2 us is 266
-samples and frames must be at most 20 PRBs (240 samples) for the same skew.
+samples and frames must be at most 19 PRBs (228 samples) for the same skew.
 
 Deskew and release
 ------------------

@@ -31,7 +31,7 @@ Level          Contents                         SRAMs                           
 =============  ===============================  =====================================  ===========
 
 ``b2c_slice`` is one hardened partition placed eight times (``u_slice0`` to
-``u_slice7``, lane order from west to east). Its one parameter,
+``u_slice7``), in four columns of two with the even lanes in the south row. Its one parameter,
 ``WEIGHT_MULTIPLIERS``, sets the complex multipliers of the weighting row: 1 takes
 one vector per 8 core cycles and 2 one per 4.
 
@@ -67,7 +67,7 @@ A deskew memory holds 512 samples, so the skew it absorbs depends on the pace:
 ==========  ================  ===================  ======================
 REL_PACE    cycles per subc.  2 us of skew         largest frame that fits
 ==========  ================  ===================  ======================
-16          8                 266 samples          20 PRBs (240 samples)
+16          8                 266 samples          19 PRBs (228 samples)
 23          11.5              185 samples          26 PRBs (312 samples)
 ==========  ================  ===================  ======================
 
@@ -287,10 +287,11 @@ remaining, nominal (5% derate)     about 724
 A path across the slice boundary also carries up to 100 ps of skew and gets about
 620 ps, so every core-domain port of the slice is registered on both sides. A
 two-cycle multiplier has 2 x 720 ps. An SRAM read (218 ps, 240 with its 10%
-derate) goes to a register beside it. Each register stage of the broadcast and of
-the symbol ports covers at most about 250 um of buffered wire, which sets the
-three broadcast stages (die centre, column, slice edge), where the farthest slice
-edge lies about 490 um from the centre along the wires.
+derate) goes to a register beside it. Buffered wire costs about 0.4 ps a micron
+at the slow corner, so a register stage of the broadcast or of the symbol ports
+can cover 350 um with half its logic budget to spare. The broadcast has three
+stages (die centre, column, slice edge), and its longest hops are about 320 um
+(centre to an outer column) and 280 um (column to a slice edge).
 Lane inputs are timed against the clock at the pin, so a lane tree of up to
 350 ps needs hold delay on inputs that arrive 0.15 ns after the clock. A lane's
 data and clock take the same way to its slice, so the wire to a north-row slice

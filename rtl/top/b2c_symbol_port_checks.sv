@@ -41,6 +41,11 @@ module b2c_symbol_port_checks (
     read_after_three : assert property (@(posedge clk) disable iff (!rst_n)
         check[3] |-> rd_data == expected[3]);
 
+    // The slice's scheduler must never read and write one buffer in a cycle,
+    // since the top answers such a read with zeros.
+    no_blocked_read : assert property (@(posedge clk) disable iff (!rst_n)
+        !blocked);
+
 endmodule
 
 bind b2c_symbol_port b2c_symbol_port_checks u_checks (.*);
