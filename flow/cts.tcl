@@ -66,9 +66,31 @@ read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libraries
+define_scene shift_fast -mode shift -liberty $fast_libraries
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# Trees again from scan_clk
+# In the shift mode scan_clk reaches every domain's tree through its clock
+# mux. Building the trees again there balances the domains against each other
+# below the muxes, which the functional trees leave up to 670 ps apart at the
+# top, while the functional roots above the muxes stay as they are.
+set_mode shift
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+set_mode func
+estimate_parasitics -placement
+
 # SRAM clocks
-# They are moved in the functional mode alone, before the shift mode joins,
-# since arrivals are taken over every scene that exists.
+# An SRAM and its input registers hang below the same clock mux, so the lead
+# between them is the same in both modes, whichever scene gives the arrival.
 # Each SRAM's clock pin moves up its own branch to the net whose driver comes
 # nearest its input registers' mean arrival less the lead. It never goes above
 # the first gate or mux, which the SRAM needs. A leaf buffer left with no load
@@ -153,16 +175,6 @@ foreach inst $srams {
     puts $report $line
 }
 close $report
-
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libraries
-define_scene shift_fast -mode shift -liberty $fast_libraries
-read_sdc -mode shift $::env(SHIFT_SDC)
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-estimate_parasitics -placement
 
 set scenes {func_slow func_fast shift_slow shift_fast}
 proc report_scenes {file} {
