@@ -42,6 +42,7 @@ cell_libs = $(foreach vt,$(VT_TAGS), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
 SLOW_CELL_LIBS := $(call cell_libs,SS)
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x256.lib
 SRAM_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x256.lef
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef

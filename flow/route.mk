@@ -14,6 +14,9 @@ FAST_CELL_LIBS = $(call cell_libs,FF)
 CELL_LAYOUTS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# The layout reader takes relative LEF paths from the DEF's folder, so every
+# LEF and layout goes to it as an absolute path.
+
 # Later stages of one level: $(1) level, $(2) folder, $(3) function SDC,
 # $(4) shift SDC, $(5) slow macro views, $(6) fast macro views, $(7) macro
 # LEFs, $(8) macro layouts, $(9) routing layers
@@ -40,8 +43,8 @@ $(2)/gds.stamp: FORCE $(2)/route.odb
 	$$(call stamp,$$@,$(2)/final.def flow/finish.py $(8),$$(LAYOUT_TECHNOLOGY) $$(TECH_LEF) $$(CELL_LEFS) $(7) $$(CELL_LAYOUTS))
 $(2)/final.gds: $(2)/gds.stamp
 	rm -f $$@
-	$$(KLAYOUT) -zz -rd technology=$$(LAYOUT_TECHNOLOGY) -rd "lef_files=$$(TECH_LEF) $$(CELL_LEFS) $(7)" \
-	    -rd "cell_layouts=$$(CELL_LAYOUTS) $(8)" -rd def_file=$(2)/final.def -rd gds_file=$$@ \
+	$$(KLAYOUT) -zz -rd technology=$$(LAYOUT_TECHNOLOGY) -rd "lef_files=$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $(7))" \
+	    -rd "cell_layouts=$$(abspath $$(CELL_LAYOUTS) $(8))" -rd def_file=$(2)/final.def -rd gds_file=$$@ \
 	    -r flow/finish.py 2>&1 | tee $(2)/gds.log
 endef
 
