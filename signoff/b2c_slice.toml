@@ -116,3 +116,18 @@ reason = "FIFO entries, read only once the write pointer that covers them has cr
 scheme = "qualified"
 from = ["u_ring_node.packet*", "u_ring_node.*handshake.rdata_hold*", "u_ring_node.*handshake.status_hold*"]
 reason = "the address, data and answer of a ring access stay held while the handshake levels cross"
+
+# Coverage
+[[coverage.exclude]]
+module = "b2c_twiddle_rom"
+text = ["10'd71: begin", "10'd73: begin", "10'd179: begin", "10'd211: begin", "10'd213: begin",
+        "10'd227: begin", "10'd239: begin", "10'd269: begin", "10'd277: begin", "10'd303: begin",
+        "10'd307: begin", "10'd313: begin", "10'd355: begin", "10'd381: begin", "10'd389: begin",
+        "10'd421: begin", "10'd445: begin", "10'd447: begin", "10'd479: begin", "10'd503: begin"]
+reason = "every table index is n1 k1 mod 4096 with n1 and k1 below 64, or 64 q m with q and m below 8, and none of these folds into the first octant at these 20 odd angles"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain; each is open while its launching clock is low, so a shifted bit is held for half a scan period across the skew between the domains' trees"
