@@ -160,7 +160,7 @@ $(eval $(call route_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(TOP_SHIFT_SDC),$(SRAM
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
-.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test ci picture clean FORCE
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test ci signoff picture clean FORCE
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/grid.odb
@@ -171,10 +171,14 @@ floorplan-top: $(TOP_DIR)/grid.odb
 place-top: $(TOP_DIR)/placed.odb
 picture: $(SLICE_DIR)/placed.png $(TOP_DIR)/placed.png
 
-# The README's picture of the placed top, at 1 um a pixel, is committed
-doc/layout_top.png: $(TOP_DIR)/placed.odb flow/picture.tcl
-	LEVEL=b2c_top BUILD_DIR=$(TOP_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" PICTURE_RESOLUTION=1.0 \
-	    PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+# The README's pictures of the routed levels are committed
+doc/layout_top.png: $(TOP_DIR)/final.odb flow/picture.tcl
+	LEVEL=b2c_top BUILD_DIR=$(TOP_DIR) PICTURE_DEF=$(TOP_DIR)/final.def MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	    PICTURE_RESOLUTION=1.0 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+doc/layout_slice.png: $(SLICE_DIR)/final.odb flow/picture.tcl
+	LEVEL=b2c_slice BUILD_DIR=$(SLICE_DIR) PICTURE_DEF=$(SLICE_DIR)/final.def MACRO_LEFS="$(SRAM_LEFS)" \
+	    PICTURE_RESOLUTION=0.25 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
 
 # Equivalence of the placed slice with its RTL
 equiv-slice: $(SLICE_DIR)/placed.odb
@@ -244,13 +248,36 @@ endef
 
 ci:
 	python3 -m pytest -q model
-	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/b2c_slice.ci
-	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/b2c_top.ci
+	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_slice.ci
+	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_top.ci
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) early
 	$(call own_check,check-floorplan,check_floorplan)
 	$(MAKE) -f tests/cases/floorplan_bad/Makefile
+
+# Whole sign-off
+# Both levels are built from the committed sources through their hand-off
+# views, the sign-off command judges each with --record, and the checks of our
+# own follow, each with the broken input on which it must fail.
+signoff:
+	$(MAKE) gds-slice views-slice gds-top views-top
+	$(SIGNOFF) run signoff/b2c_slice.toml --record
+	$(SIGNOFF) run signoff/b2c_top.toml --record
+	$(call own_check,check-floorplan,check_floorplan)
+	$(call own_check,check-floorplan-top,check_floorplan_top)
+	$(call own_check,scan-sim-slice,scan_sim_slice)
+	$(call own_check,scan-sim-top,scan_sim_top)
+	$(call own_check,four-state,four_state)
+	$(call own_check,flat-timing,flat_timing)
+	$(call own_check,slvt-share,slvt_share)
+	$(call own_check,utilization,utilization)
+	$(call own_check,idle-power,idle_power)
+	$(MAKE) -f tests/cases/floorplan_bad/Makefile
+	$(MAKE) -f tests/cases/scan_bad/Makefile
+	$(MAKE) -f tests/cases/four_state_bad/Makefile
+	$(MAKE) -f tests/cases/flat_timing_bad/Makefile
+	$(MAKE) slvt-share-bad utilization-bad idle-power-bad
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TEST_DIR)

@@ -19,11 +19,6 @@ foreach lib $fast_libraries {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold repair may take the kit's delay cells (HB1 to HB4), which the pattern
-# for weak cells bars elsewhere. Each gives the delay of several small
-# buffers, and the shift mode needed about 5,700 buffers without them.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/cts_settings.tcl
 
@@ -196,7 +191,15 @@ report_scenes $report_dir/cts_before_repair.txt
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair alone may take the kit's delay cells (HB1 to HB4), which the
+# pattern for weak cells bars elsewhere. Each gives the delay of several small
+# buffers. Left free for the other repairs, they were also used as ordinary
+# buffers and drove the clock gates' test enables at 490 ps of slew.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -11,11 +11,18 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
+# scan_en and test_mode are constant under case analysis in every mode's
+# constraints, and repair passes constant nets by. Lifting the case analysis
+# for this repair gives them buffer trees; without them the clock gates' test
+# enables had slews of 460 ps against the kit's 320 ps.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Nets of more than 16 loads get buffer trees here. Left to timing repair,
 # the symbol ports' 256-way read selects became chains of 30 buffers, 330 ps
 # over the period.
 set_max_fanout 16 [current_design]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair before the tree, on ideal clocks, so that placed timing shows
 # what the RTL and the floorplan give and not what a later step will mend.

@@ -17,11 +17,6 @@ foreach lib $fast_libraries {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold repair may take the kit's delay cells (HB1 to HB4), which the pattern
-# for weak cells bars elsewhere. Each gives the delay of several small
-# buffers, and the shift mode needed about 5,700 buffers without them.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/cts_settings.tcl
 
@@ -99,7 +94,15 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair alone may take the kit's delay cells (HB1 to HB4), which the
+# pattern for weak cells bars elsewhere. Each gives the delay of several small
+# buffers. Left free for the other repairs, they were also used as ordinary
+# buffers and drove the clock gates' test enables at 490 ps of slew.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
 
@@ -122,16 +125,14 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1 {*}$detailed_route_options
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# The database is written before extraction, which drops the router's
+# patches. The ECO stage reads it with the extracted wires.
 write_db $::env(BUILD_DIR)/route.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog -remove_cells $filler_cells $::env(BUILD_DIR)/final.v
 
 # Timing on extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
-read_spef $::env(BUILD_DIR)/final.spef
+write_spef $::env(BUILD_DIR)/route.spef
+read_spef $::env(BUILD_DIR)/route.spef
 report_stage route
 report_design_area >> $report_dir/route_summary.txt

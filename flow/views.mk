@@ -19,7 +19,7 @@ view_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 # $(4) functional SDC, $(5) shift SDC, $(6) hardened blocks' models that the
 # level reads, with % for the corner, $(7) name of the routing layer settings
 define level_views
-$(2)/final.spef: $(2)/route.odb ;
+$(2)/final.spef: $(2)/final.odb ;
 
 $(3)/$(1).gds: $(2)/final.gds
 	mkdir -p $(3)
@@ -37,29 +37,29 @@ $(3)/$(1).shift.sdc: $(5)
 	mkdir -p $(3)
 	cp $$< $$@
 
-$(3)/abstract.stamp: FORCE $(2)/route.odb
-	$$(call stamp,$$@,$(2)/route.odb flow/abstract.tcl,$$(PNR_VERSION))
+$(3)/abstract.stamp: FORCE $(2)/final.odb
+	$$(call stamp,$$@,$(2)/final.odb flow/abstract.tcl,$$(PNR_VERSION))
 $(3)/$(1).lef: $(3)/abstract.stamp
 	rm -f $$@
-	DATABASE=$(2)/route.odb VIEWS_DIR=$(3) \
+	DATABASE=$(2)/final.odb VIEWS_DIR=$(3) \
 	    $$(PNR) flow/abstract.tcl 2>&1 | tee $(3)/abstract.log
 	test -s $$@
 
-$(3)/netlist.stamp: FORCE $(2)/route.odb
-	$$(call stamp,$$@,$(2)/route.odb flow/netlist.tcl,$$(PNR_VERSION))
+$(3)/netlist.stamp: FORCE $(2)/final.odb
+	$$(call stamp,$$@,$(2)/final.odb flow/netlist.tcl,$$(PNR_VERSION))
 $(3)/$(1).v: $(3)/netlist.stamp
 	rm -f $$@
-	DATABASE=$(2)/route.odb VIEWS_DIR=$(3) \
+	DATABASE=$(2)/final.odb VIEWS_DIR=$(3) \
 	    $$(PNR) flow/netlist.tcl 2>&1 | tee $(3)/netlist.log
 	test -s $$@
 
 # Each corner's model is written in a session of its own, with only that
 # corner's libraries loaded.
-$(3)/model_%.stamp: FORCE $(2)/route.odb $(2)/final.spef $(6)
-	$$(call stamp,$$@,$(2)/route.odb $(2)/final.spef $(4) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
+$(3)/model_%.stamp: FORCE $(2)/final.odb $(2)/final.spef $(6)
+	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(4) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
 $(3)/$(1)_%.lib: $(3)/model_%.stamp
 	rm -f $$@
-	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/route.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(4) CORNER=$$* \
+	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(4) CORNER=$$* \
 	    LIBERTY_FILES="$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$(subst %,$$*,$(6))" $$($(7)) \
 	    $$(PNR) flow/timing_model.tcl 2>&1 | tee $(3)/model_$$*.log
 	test -s $$@
@@ -106,11 +106,11 @@ endef
 
 utilization: utilization-slice utilization-top
 
-utilization-slice: $(SLICE_FLOORPLAN) $(SLICE_ROUTED_DIR)/route.odb
-	$(call utilization_check,b2c_slice,$(SLICE_FLOORPLAN),$(SLICE_ROUTED_DIR)/route.odb)
+utilization-slice: $(SLICE_FLOORPLAN) $(SLICE_ROUTED_DIR)/final.odb
+	$(call utilization_check,b2c_slice,$(SLICE_FLOORPLAN),$(SLICE_ROUTED_DIR)/final.odb)
 
-utilization-top: $(TOP_FLOORPLAN) $(TOP_ROUTED_DIR)/route.odb
-	$(call utilization_check,b2c_top,$(TOP_FLOORPLAN),$(TOP_ROUTED_DIR)/route.odb)
+utilization-top: $(TOP_FLOORPLAN) $(TOP_ROUTED_DIR)/final.odb
+	$(call utilization_check,b2c_top,$(TOP_FLOORPLAN),$(TOP_ROUTED_DIR)/final.odb)
 
 # The broken slice of the floorplan check, read as a floorplan
 utilization-bad:

@@ -1,0 +1,139 @@
+# ECO stage: timing repair on the routed database with its extracted wires
+
+read_db $::env(BUILD_DIR)/route.odb
+set_thread_count $::env(THREADS)
+
+# Libraries, as in the routing stage
+set slow_libraries $::env(LIBERTY_FILES)
+set fast_libraries $::env(FAST_LIBERTY_FILES)
+foreach lib $slow_libraries {
+    read_liberty $lib
+}
+foreach lib $fast_libraries {
+    if {$lib ni $slow_libraries} {
+        read_liberty $lib
+    }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/cts_settings.tcl
+
+# Modes and scenes
+set ::clock_tree_built 1
+set scenes {}
+foreach {mode sdc} [list func $::env(SDC) shift $::env(SHIFT_SDC)] {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+    lappend scenes ${mode}_slow ${mode}_fast
+    read_sdc -mode $mode $sdc
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_spef $::env(BUILD_DIR)/route.spef
+
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+
+proc report_scenes {file} {
+    global scenes
+    set summary [open $file w]
+    foreach name $scenes {
+        set scene [sta::find_scene $name]
+        foreach {check side} {setup max hold min} {
+            puts $summary [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $name $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    close $summary
+}
+
+proc report_stage {stage} {
+    global report_dir scenes
+    foreach scene $scenes {
+        set file $report_dir/${stage}_setup_$scene.txt
+        report_checks -path_delay max -scenes $scene -fields {slew cap fanout} > $file
+        report_checks -path_delay max -scenes $scene -group_path_count 50 -sort_by_slack -format end >> $file
+        set file $report_dir/${stage}_hold_$scene.txt
+        report_checks -path_delay min -scenes $scene -fields {slew cap fanout} > $file
+        report_checks -path_delay min -scenes $scene -group_path_count 50 -sort_by_slack -format end >> $file
+    }
+    report_scenes $report_dir/${stage}_summary.txt
+    report_clock_skew > $report_dir/${stage}_skew.txt
+    report_clock_skew -hold >> $report_dir/${stage}_skew.txt
+    report_clock_latency > $report_dir/${stage}_latency.txt
+    report_check_types -max_slew -max_capacitance -max_fanout > $report_dir/${stage}_limits.txt
+}
+
+report_scenes $report_dir/eco_before.txt
+
+# Cell places before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair on the extracted wires
+# Fill comes out first, so that new and resized cells find room.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+detailed_placement
+
+# Wires of every net at a new, moved or resized cell are taken up, so that the
+# router lays them again to the cells' present pins.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# Fill and routing of the changed nets
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $::env(BUILD_DIR)/final.odb
+write_def $::env(BUILD_DIR)/final.def
+write_verilog -remove_cells $filler_cells $::env(BUILD_DIR)/final.v
+
+# Timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(BUILD_DIR)/final.spef
+report_stage eco
+report_design_area >> $report_dir/eco_summary.txt
