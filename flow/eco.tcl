@@ -72,8 +72,40 @@ proc report_stage {stage} {
 
 report_scenes $report_dir/eco_before.txt
 
-# Cell places before the repair
 set block [ord::get_db_block]
+
+# Buffers that drive nothing
+# Moving the SRAMs' clock pins up their branches and the repairs before can
+# leave buffers with no load. They are removed, and the nets that fed them are
+# routed again.
+set fed_nets {}
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        if {$input ne "NULL"} {
+            lappend fed_nets [$input getName]
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+    }
+}
+puts "eco: $removed buffers without a load removed"
+
+# Cell places before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -105,6 +137,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach name $fed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 foreach net [dict values $touched] {
