@@ -9,9 +9,12 @@ proc port_names {patterns} {
 }
 
 # Lanes and CPRI outputs in lane order, each lane in its half of its column
+# The regions stop a track pitch short of each half's ends, since the pin
+# placer may put a pin's centre a few nm past a region's end.
+set half_margin 1.08
 for {set lane 0} {$lane < 8} {incr lane} {
-    set x0 [expr {[dict get $column_left $lane] + ($lane % 2) * $slice_width / 2.0}]
-    set x1 [expr {$x0 + $slice_width / 2.0}]
+    set x0 [expr {[dict get $column_left $lane] + ($lane % 2) * $slice_width / 2.0 + $half_margin}]
+    set x1 [expr {$x0 + $slice_width / 2.0 - 2 * $half_margin}]
     set_io_pin_constraint -pin_names [port_names "lane_clk$lane lane${lane}_*"] -region bottom:$x0-$x1
     set_io_pin_constraint -pin_names [port_names "cpri${lane}_*"] -region top:$x0-$x1
 }
