@@ -11,13 +11,20 @@ link_design $::env(LEVEL)
 read_sdc $::env(SDC)
 
 source flow/scan_swap.tcl
+source flow/$::env(LEVEL)/settings.tcl
 
 # Port buffers come before the outline is sized, so that the utilization
-# target counts them.
+# target counts them. Port buffering passes inputs under case analysis by, so
+# a level's listed test inputs have it lifted for this step.
+if {[info exists case_held_inputs]} {
+    unset_case_analysis [get_ports $case_held_inputs]
+}
 buffer_ports
+if {[info exists case_held_inputs]} {
+    set_case_analysis 0 [get_ports $case_held_inputs]
+}
 
 # Die, rows and tracks
-source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/floorplan.tcl
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_tracks

@@ -16,6 +16,9 @@ estimate_parasitics -placement
 # for this repair gives them buffer trees; without them the clock gates' test
 # enables had slews of 460 ps against the kit's 320 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
+if {[info exists case_held_inputs]} {
+    unset_case_analysis [get_ports $case_held_inputs]
+}
 
 # Nets of more than 16 loads get buffer trees here. Left to timing repair,
 # the symbol ports' 256-way read selects became chains of 30 buffers, 330 ps
@@ -23,6 +26,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 16 [current_design]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[info exists case_held_inputs]} {
+    set_case_analysis 0 [get_ports $case_held_inputs]
+}
 
 # Setup repair before the tree, on ideal clocks, so that placed timing shows
 # what the RTL and the floorplan give and not what a later step will mend.

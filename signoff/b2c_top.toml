@@ -25,9 +25,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "b2c_slice"
-lef = "build/b2c_slice/b2c_slice.lef"
-gds = "build/b2c_slice/final.gds"
-lib = { slow = "build/b2c_slice/b2c_slice_ss.lib", typical = "build/b2c_slice/b2c_slice_tt.lib", fast = "build/b2c_slice/b2c_slice_ff.lib" }
+lef = "build/b2c_slice/views/b2c_slice.lef"
+gds = "build/b2c_slice/views/b2c_slice.gds"
+lib = { slow = "build/b2c_slice/views/b2c_slice_ss.lib", typical = "build/b2c_slice/views/b2c_slice_tt.lib", fast = "build/b2c_slice/views/b2c_slice_ff.lib" }
 
 [power]
 macro_mw.fakeram7_256x256 = 4.0

@@ -26,7 +26,11 @@ set horizontal_layers {M4}
 
 # Scan
 # Chains 0 to 31 pass through the slices, so only four are the top's own.
+# Their scan inputs run from the west pins straight to the slices, so they
+# get port buffers and buffer trees like any other input; the stitch gives
+# the top's own four chains theirs.
 set scan_chains {32 33 34 35}
+set case_held_inputs {scan_in[*] scan_en test_mode}
 
 # Placement
 set place_density 0.60
