@@ -104,16 +104,13 @@ module b2c_symbol_port (
         end
     endgenerate
 
-    reg       access_valid;
-    reg [3:0] access_select;
+    reg access_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             access_valid <= 1'b0;
-            access_select <= 4'd0;
         end else begin
             access_valid <= read_valid;
-            access_select <= read_select;
         end
     end
 
@@ -121,7 +118,6 @@ module b2c_symbol_port (
     //
     // A blocked read selects no buffer and loads all ones, which the slice sees as zeros.
     wire read_clk;
-    wire blocked = (access_select == 4'd0);
 
     b2c_clock_gate u_read_gate (
         .clk         (clk),
@@ -130,16 +126,35 @@ module b2c_symbol_port (
         .gated_clk   (read_clk)
     );
 
-    reg [255:0] read_complement;
+    // Each quarter of the word has its own copy of the select, because one
+    // register for all 256 bits was buffered into a chain longer than the cycle.
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : gen_quarter
+            reg [3:0] access_select;
 
-    always @(posedge read_clk) begin
-        read_complement <= ({256{access_select[0]}} & buffer_rdata[255:0])
-                         | ({256{access_select[1]}} & buffer_rdata[511:256])
-                         | ({256{access_select[2]}} & buffer_rdata[767:512])
-                         | ({256{access_select[3]}} & buffer_rdata[1023:768])
-                         | {256{blocked}};
-    end
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    access_select <= 4'd0;
+                end else begin
+                    access_select <= read_select;
+                end
+            end
 
-    assign rd_data = ~read_complement;
+            wire blocked = (access_select == 4'd0);
+
+            reg [63:0] read_complement;
+
+            always @(posedge read_clk) begin
+                read_complement <= ({64{access_select[0]}} & buffer_rdata[64 * quarter +: 64])
+                                 | ({64{access_select[1]}} & buffer_rdata[256 + 64 * quarter +: 64])
+                                 | ({64{access_select[2]}} & buffer_rdata[512 + 64 * quarter +: 64])
+                                 | ({64{access_select[3]}} & buffer_rdata[768 + 64 * quarter +: 64])
+                                 | {64{blocked}};
+            end
+
+            assign rd_data[64 * quarter +: 64] = ~read_complement;
+        end
+    endgenerate
 
 endmodule
