@@ -6,21 +6,30 @@ reports in ``build/LEVEL/reports/``. Timing is at the SS corner with scan flops,
 clock gates, 5% OCV and 3% setup uncertainty, with ideal clocks until a tree is
 built. A record of each run that decided something is beside this file.
 
-=====  =======  ======  ==========  ========  ==========  ====  ========  =====  ============  ============================
-Run    Commit   Level   Stage       WNS (ps)  TNS (ns)    Hold  Overflow  DRC    Cell area     Record
-=====  =======  ======  ==========  ========  ==========  ====  ========  =====  ============  ============================
-P1     811ce35  slice   placement   -202      -85.6       --    --        --     88,492 cells  ``first_synthesis.rst``
-P1     811ce35  top     placement   -1,381    -8.0        --    --        --     37,099 cells  ``first_synthesis.rst``
-P2     a5a30ca  slice   placement   -69.7     -2.48       --    --        --     9,523 um2     ``placement_timing.rst``
-P2     a5a30ca  top     placement   -972.6    -8.74       --    --        --     250,901 um2   ``placement_timing.rst``
-P3     a5a30ca  slice   placement   -50.6     -0.28       --    --        --     9,912 um2     ``placement_timing.rst``
-P4     be4ea0f  slice   placement   +32.8     0           --    --        --     10,020 um2    ``placement_timing.rst``
-P4     be4ea0f  top     placement   +27.3     0           --    --        --     257,046 um2   ``placement_timing.rst``
-R1     be4ea0f  slice   route       +8.9      0           +8.8  541,820   448k   65% util      ``routing_trial.rst``
-=====  =======  ======  ==========  ========  ==========  ====  ========  =====  ============  ============================
+===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
+Run  Commit   Level  Stage       WNS (ps)  TNS (ns)  Hold   Overflow  DRC   Cell area     Record
+===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
+P1   811ce35  slice  placement   -202      -85.6     --     --        --    88,492 cells  ``first_synthesis.rst``
+P1   811ce35  top    placement   -1,381    -8.0      --     --        --    37,099 cells  ``first_synthesis.rst``
+P2   a5a30ca  slice  placement   -69.7     -2.48     --     --        --    9,523 um2     ``placement_timing.rst``
+P2   a5a30ca  top    placement   -972.6    -8.74     --     --        --    250,901 um2   ``placement_timing.rst``
+P3   a5a30ca  slice  placement   -50.6     -0.28     --     --        --    9,912 um2     ``placement_timing.rst``
+P4   be4ea0f  slice  placement   +32.8     0         --     --        --    10,020 um2    ``placement_timing.rst``
+P4   be4ea0f  top    placement   +27.3     0         --     --        --    257,046 um2   ``placement_timing.rst``
+R1   be4ea0f  slice  route       +8.9      0         +8.8   541,820   448k  65% util      ``routing_trial.rst``
+O1   3922b02  slice  glob. rte.  --        --        --     227,756   --    100 um wide   ``slice_outline.rst``
+O4   3922b02  slice  glob. rte.  --        --        --     7,948     --    180 um wide   ``slice_outline.rst``
+O6   3922b02  slice  glob. rte.  --        --        --     2,162     --    200 um wide   ``slice_outline.rst``
+R2   9d0c2b3  slice  route       +16.0     0         +8.9   --        0     60% util      ``slice_outline.rst``
+T1   0427985  top    placement   -331.7    -18.49    --     --        --    257,205 um2   ``top_layout.rst``
+T3   9d0c2b3  top    tree        -61.9     -0.42     -34    --        --    258,732 um2   ``top_layout.rst``
+R3   c8f0952  slice  ECO         +18.8     0         +11.3  --        0     60.0% util    ``first_signoff.rst``
+R3   c8f0952  top    ECO         +7.7      0         +14.8  --        0     55.0% util    ``first_signoff.rst``
+===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and
-routing. R1's WNS and hold are after global-route repair (functional mode, SS
+routing. O runs are global routes straight after placement, in scratch copies,
+to judge the slice's outline. R1's WNS and hold are after global-route repair (functional mode, SS
 and FF), and its DRC count is the forced detailed route's first pass. P3 is P2's RTL with the full-adder cell left out
 of synthesis; P4 adds setup repair after global placement and the reset tree.
 Cell area of the top counts its own cells, SRAMs and slices.
