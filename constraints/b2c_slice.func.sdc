@@ -31,6 +31,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
+# The ring and the scan chains leave on the slice's south edge, where the top
+# has no free rows beside the pins, and run 60 to 95 um there to the next
+# slice or to a port. Repair at the top cannot buffer a net that a slice
+# drives, so the slice sizes these drivers for that wire.
+set_load 20 [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 

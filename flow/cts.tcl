@@ -22,6 +22,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/cts_settings.tcl
 
+# Clock trunks built by hand, where the level has them
+set trunk_ports {}
+if {[file exists flow/$::env(LEVEL)/clock_trunks.tcl]} {
+    source flow/$::env(LEVEL)/clock_trunks.tcl
+}
+
 # Functional mode at both corners
 read_sdc -mode func $::env(SDC)
 define_scene func_slow -mode func -liberty $slow_libraries
@@ -36,6 +42,49 @@ estimate_parasitics -placement
 # in the functional mode, so its port buffer goes in here.
 insert_buffer -net scan_clk -buffer_cell $::env(PORT_BUFFER) \
     -buffer_name scan_clk_port -net_name scan_clk_port
+set scan_clk_buffer [[lindex [[[[ord::get_db_block] findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_clk_net [[[$scan_clk_buffer findITerm Y] getNet] getName]
+
+# Pins that a trunk will feed stay off the trees
+set trunk_pins [dict create]
+foreach port $trunk_ports {
+    dict set trunk_pins $port [trunk_disconnect $port]
+}
+
+# Root muxes fed straight from their pins
+# Where a functional clock's pin feeds nothing but its root mux, which stands
+# beside the pin, the builder would still put a root and a leaf buffer on that
+# short net: 45 ps in the slice. The mux's pins leave the net while the trees
+# are built, the shift mode's pass builds the trees below the muxes from
+# scan_clk, and the pins go back on their port's net, behind one buffer,
+# after it.
+set direct_feeds {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_full_name $source] in $trunk_ports} {
+            continue
+        }
+        set net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+        set loads [$net getITerms]
+        set cells {}
+        foreach iterm $loads {
+            if {[$iterm getInst] ni $cells} {
+                lappend cells [$iterm getInst]
+            }
+        }
+        if {[llength $cells] != 1} {
+            continue
+        }
+        set master [[lindex $cells 0] getMaster]
+        if {[$master getType] eq "BLOCK" || [$master isSequential]} {
+            continue
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+        }
+        lappend direct_feeds [list $net $loads]
+    }
+}
 
 # Trees
 # Each clock gets its tree from its port through its root mux. Options that
@@ -77,11 +126,42 @@ estimate_parasitics -placement
 # below the muxes, which the functional trees leave up to 670 ps apart at the
 # top, while the functional roots above the muxes stay as they are.
 set_mode shift
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+if {$rebuild_shift_trees} {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options \
+        -clk_nets [list $scan_clk_net]
+}
 set_mode func
 estimate_parasitics -placement
+
+# Each pin gets one clock buffer beside its mux, since no port may meet logic
+# directly.
+foreach feed $direct_feeds {
+    lassign $feed net loads
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_port -net_name clock_port
+}
+
+# Trunks
+# They come after both modes' trees and before the SRAMs' clock pins move,
+# which reads the functional arrivals that the trunks give.
+if {[llength $trunk_ports]} {
+    foreach port $trunk_ports {
+        trunk_build $port [dict get $trunk_pins $port]
+    }
+    estimate_parasitics -placement
+}
 
 # SRAM clocks
 # An SRAM and its input registers hang below the same clock mux, so the lead
@@ -90,10 +170,27 @@ estimate_parasitics -placement
 # nearest its input registers' mean arrival less the lead. It never goes above
 # the first gate or mux, which the SRAM needs. A leaf buffer left with no load
 # is removed.
+# The functional mode's arrival of the rising clock edge at a pin: the late
+# one at the slow corner, or the early one at the fast corner. A pin's arrival
+# property gives the extreme over every scene, which at the top is the shift
+# mode's: scan_clk reached the top's registers 1.2 ns after core_clk did.
+proc clock_arrival {pin side} {
+    set scene [expr {$side eq "max" ? "func_slow" : "func_fast"}]
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 $pin
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {[regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} [string trim $line] -> early late]} {
+            return [expr {$side eq "max" ? $late : $early}]
+        }
+    }
+    error "no rising clock arrival at [get_full_name $pin] in $scene"
+}
+
 proc mean_arrival {pins side} {
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+        set total [expr {$total + [clock_arrival $pin $side]}]
     }
     expr {$total / [llength $pins]}
 }
@@ -135,7 +232,7 @@ foreach inst $srams {
         }
         set driver_inst [$driver getInst]
         set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
-        set gap [expr {abs([get_property $driver_pin arrival_max_rise] - $target)}]
+        set gap [expr {abs([clock_arrival $driver_pin max] - $target)}]
         if {$gap < $best_gap} {
             set best_net $net
             set best_gap $gap
@@ -156,6 +253,13 @@ foreach inst $srams {
 }
 estimate_parasitics -placement
 
+# The top's registers delayed to the slices' latency
+if {[llength $trunk_ports]} {
+    foreach port $trunk_ports {
+        trunk_pad $port [dict get $trunk_pins $port]
+    }
+}
+
 set report [open $report_dir/cts_sram.txt w]
 puts $report [format "%-60s %8s %8s %8s %8s %8s %8s" SRAM "reg max" "SRAM max" "lead" "reg min" "SRAM min" "lead"]
 foreach inst $srams {
@@ -164,7 +268,7 @@ foreach inst $srams {
     set line [format "%-60s" $name]
     foreach side {max min} {
         set registers [mean_arrival $input_clocks $side]
-        set sram [get_property [get_pins $name/clk] arrival_${side}_rise]
+        set sram [clock_arrival [get_pins $name/clk] $side]
         append line [format " %8.1f %8.1f %8.1f" $registers $sram [expr {$registers - $sram}]]
     }
     puts $report $line

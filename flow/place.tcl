@@ -9,6 +9,82 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+
+# Clock roots beside their pins
+# Each functional clock enters through its root mux. Global placement pulls
+# the muxes to the scan clock's pin, which all of them share, so that the
+# slice's core clock crossed the slice to its mux and back, 81 um and 72 ps
+# before the mux. Each mux moves beside its functional clock's pin, and
+# legalization below puts it on a free site. The tree builder itself places
+# the clock gates behind a mux at the middle of their loads.
+proc clock_root_place {port_name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL"} {
+        error "place: no port $port_name"
+    }
+    set port_box [$port getBBox]
+    set core [$block getCoreArea]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set x [expr {min(max([$port_box xCenter], [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max([$port_box yCenter], [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set moved {}
+    foreach load [[$port getNet] getITerms] {
+        set mux [$load getInst]
+        set master [$mux getMaster]
+        if {[$mux getName] in $moved || [$master getType] eq "BLOCK" || [$master isSequential]
+            || [string match BUF* [$master getName]]} {
+            continue
+        }
+        $mux setLocation $x $y
+        $mux setPlacementStatus PLACED
+        lappend moved [$mux getName]
+    }
+    puts "place: beside $port_name: [join $moved {, }]"
+}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        clock_root_place [get_full_name $source]
+    }
+}
+# Input registers beside their pins
+# The registers that a listed input port reaches without passing another
+# register move beside the port, so that the wire runs behind them inside the
+# cycle and not in the port's budget. At the top, slot_strobe's first
+# registers sat 270 um from the pin, in the middle of the slot timer, and
+# missed setup by 6 ps.
+proc port_registers_place {port_name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL"} {
+        error "place: no port $port_name"
+    }
+    set port_box [$port getBBox]
+    set core [$block getCoreArea]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set x [expr {min(max([$port_box xCenter], [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max([$port_box yCenter], [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set moved {}
+    foreach pin [get_fanout -from [get_ports $port_name] -endpoints_only -flat] {
+        set name [get_full_name [$pin instance]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $name in $moved} {
+            continue
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend moved $name
+    }
+    if {![llength $moved]} {
+        error "place: $port_name reaches no register"
+    }
+    puts "place: beside $port_name: [join $moved {, }]"
+}
+if {[info exists port_registers]} {
+    foreach port_name $port_registers {
+        port_registers_place $port_name
+    }
+}
 estimate_parasitics -placement
 
 # scan_en and test_mode are constant under case analysis in every mode's

@@ -34,3 +34,8 @@ set filler_cells {
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }
+
+# Shift mode
+# The trees below the root muxes are built again from scan_clk, which
+# balances the clock domains against each other for the shift.
+set rebuild_shift_trees 1
