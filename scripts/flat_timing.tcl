@@ -196,7 +196,11 @@ proc clock_sinks {clock} {
     set sinks {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro]} {
+        # The SRAM views do not mark their cells as macros, so the LEF's
+        # class tells them: an SRAM's clock pin, which the tree puts ahead of
+        # its registers on purpose, is no register sink.
+        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+        if {[get_property $cell is_macro] || ($master ne "NULL" && [$master getType] eq "BLOCK")} {
             continue
         }
         set drives_clock 0
