@@ -47,44 +47,6 @@ foreach clock [all_clocks] {
         clock_root_place [get_full_name $source]
     }
 }
-# Input registers beside their pins
-# The registers that a listed input port reaches without passing another
-# register move beside the port, so that the wire runs behind them inside the
-# cycle and not in the port's budget. At the top, slot_strobe's first
-# registers sat 270 um from the pin, in the middle of the slot timer, and
-# missed setup by 6 ps.
-proc port_registers_place {port_name} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm $port_name]
-    if {$port eq "NULL"} {
-        error "place: no port $port_name"
-    }
-    set port_box [$port getBBox]
-    set core [$block getCoreArea]
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set x [expr {min(max([$port_box xCenter], [$core xMin] + $margin), [$core xMax] - $margin)}]
-    set y [expr {min(max([$port_box yCenter], [$core yMin] + $margin), [$core yMax] - $margin)}]
-    set moved {}
-    foreach pin [get_fanout -from [get_ports $port_name] -endpoints_only -flat] {
-        set name [get_full_name [$pin instance]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || $name in $moved} {
-            continue
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        lappend moved $name
-    }
-    if {![llength $moved]} {
-        error "place: $port_name reaches no register"
-    }
-    puts "place: beside $port_name: [join $moved {, }]"
-}
-if {[info exists port_registers]} {
-    foreach port_name $port_registers {
-        port_registers_place $port_name
-    }
-}
 estimate_parasitics -placement
 
 # scan_en and test_mode are constant under case analysis in every mode's

@@ -34,5 +34,3 @@ set case_held_inputs {scan_in[*] scan_en test_mode}
 
 # Placement
 set place_density 0.60
-# Input ports whose first registers stand beside the pin
-set port_registers {slot_strobe}
