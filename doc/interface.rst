@@ -122,6 +122,11 @@ Port                       Dir    Edge     Function
 ``scan_out[3:0]``          out    south
 =========================  =====  =======  =====================================
 
+The top feeds ``core_clk``, ``cpri_clk`` and ``ring_clk`` straight from its
+ports; the slice selects ``scan_clk`` for each of them behind its own root
+mux. The ring and scan outputs drive up to 20 fF, the 60 to 95 um of wire
+that the top gives them to the next slice or a port.
+
 Resets
 ------
 

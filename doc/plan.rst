@@ -233,18 +233,29 @@ addresses and tags), so north pins use M3 and M5. The outline of each level
 comes from its starting utilization (56% in the slice, 52% at the top, counting
 standard cells, SRAMs and slices over the core area) and is fixed at RTL freeze.
 
+RTL freeze: the RTL is frozen at commit 3088669. The outlines are fixed with
+it: the slice is 199.962 x 87.750 um (17,546.7 um2 die, 56.2% at the
+floorplan) and the top 879.444 x 551.340 um (484,874 um2 die, 52.3%). A later
+change to the RTL or an outline is an ECO.
+
 Clock trees and power
 ---------------------
 
-core_clk enters at the south centre, runs north in the channel between columns
-1 and 2 to the middle band, and spreads as an H-tree along the band to each
-column, where it feeds both slice pins, the deskew and symbol SRAMs and the
-top's registers. The top balances its own sinks to the slice pin latency plus
-the slice's internal latency, so skew stays within 100 ps across both levels
-and insertion within 595 ps. cpri_clk enters at the north centre and is
-balanced to every slice pin in the same way. Each lane clock runs beside its
-lane's data to its slice and has its own short tree from the slice pin, within
-350 ps of that pin and 80 ps of skew.
+core_clk enters at the south centre and runs north in the channel between
+columns 1 and 2 to the middle of the band, where an H-tree of repeaters splits
+it to the eight slice pins (east and west halves, then rows, then columns).
+There a branch also feeds the top's root mux, below which the deskew and
+symbol SRAMs and the top's registers hang on a tree of their own. The slices
+take the functional clocks straight from these trunks and select scan_clk
+behind their own muxes, so a clock passes one mux on its way to any register.
+The top balances its own registers against the slice pin latency plus the
+slice's internal latency, with the slices' registers about 40 ps after the
+top's for the vector broadcast into the slices; the targets are 100 ps of skew
+across both levels and 595 ps of insertion. cpri_clk enters at the north
+centre and reaches every slice pin and the top's CPRI registers in the same
+way. Each lane clock runs beside its lane's data to its slice and has its own
+short tree from the slice pin, within 350 ps of that pin and 80 ps of skew.
+Inside a slice each root mux stands beside its clock's pin.
 
 The SRAMs ask for 50 ps of hold at every corner, which a register beside the SRAM
 misses at the fast corner. The SRAM clock pins are therefore tapped about 60 ps
