@@ -303,7 +303,7 @@ repair_timing -setup -setup_margin $setup_margin
 # buffers and drove the clock gates' test enables at 490 ps of slew.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

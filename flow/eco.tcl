@@ -119,7 +119,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $delay_cells
 detailed_placement
 

@@ -16,8 +16,11 @@ set clock_wire_layer M5
 set sram_clock_lead 60
 
 # Repair after the tree
-# Hold is repaired at both corners with some slack in hand.
-set setup_margin 0
+# Hold is repaired at both corners with some slack in hand. Setup repair
+# aims 20 ps past zero, and hold repair keeps that much: sign-off read the
+# path from slot_strobe 15 ps worse than the flow (-12.1 ps against +2.7 ps,
+# run S7), where hold buffers had used up the setup slack.
+set setup_margin 20
 set hold_margin 10
 
 # Global route
