@@ -235,7 +235,7 @@ standard cells, SRAMs and slices over the core area) and is fixed at RTL freeze.
 
 RTL freeze: the RTL is frozen at commit 3088669. The outlines are fixed with
 it: the slice is 199.962 x 87.750 um (17,546.7 um2 die, 56.2% at the
-floorplan) and the top 879.444 x 551.340 um (484,874 um2 die, 52.3%). A later
+floorplan) and the top 879.552 x 551.340 um (484,932 um2 die, 52.3%). A later
 change to the RTL or an outline is an ECO.
 
 Clock trees and power

@@ -1,5 +1,5 @@
-Clock trunks, clock roots and the second whole sign-off (R4, S6, S7)
-===================================================================
+Clock trunks, clock roots and the second whole sign-off (R4, R5, S6 to S8)
+=========================================================================
 
 R3 left core_clk 1,006.9 ps and cpri_clk 993.8 ps from their ports at SS, with
 core_clk skew across the levels at 145.8 ps (limits 595, 595 and 100 ps), and
@@ -99,6 +99,8 @@ R4d   aim 40 ps, strobe registers fenced    +0.1      -48.7     --      --      
       beside their pin
 R4    aim 40 ps, strobe registers clocked   +2.7      +12.3     740     114     657      60
       one buffer later
+R5    setup repaired 20 ps past zero,       +39.0     +10.1     743     116     661      62
+      kept by hold repair (top only)
 ====  ====================================  ========  ========  ======  ======  =======  ======
 
 All times in ps. R4a padded the trunk's root together with the mux, which
@@ -116,8 +118,8 @@ ECO: slice setup +15.9 ps, hold +10.8 ps; top setup +2.7 ps (SS), hold
 ring and scan outputs are now sized for the top's 60 to 95 um of wire); no
 routing violation.
 
-Flat timing (R4)
-----------------
+Flat timing (R4; R5 differs by at most 4 ps in these figures)
+--------------------------------------------------------------
 
 ::
 
@@ -161,4 +163,49 @@ six not applicable. Setup +19.3 ps, hold +10.1 ps, power 14.03 mW, cell area
 9,588.7 um2. S6a, the same run without the pin buffers, failed
 ``electrical`` on ``port_buffers``.
 
-S7 (top, commit 69de78f, ``--record``): see the README's status.
+S7 (top, R4, commit 69de78f, ``--record``), stopped after 67 minutes to make
+room for S8 once its one failure was known; the checks it had judged by then:
+
+::
+
+    FAIL  slack        44 of 45 items passed
+            fail setup/func/SS: -0.012135 ns (at least 0), slot_strobe to
+            u_slot_timing.strobe_hold[0]$_DFFE_PP_/D; 1 of 44205 endpoints miss
+    PASS  lock, size, design, structure, bench, crossings, coverage,
+          placement, equiv, rtl, gatesim, mutants, electrical, parasitics,
+          corners, power, grid, drc, exceptions, clocks, sdc, constrained,
+          macros
+
+The path ran through three hold buffers (106 ps at SS) that hold repair had
+put in for the shift mode's hold at FF, which sign-off reads at about +15 ps
+as the flow does, and the flow read its setup at +2.7 ps where sign-off reads
+-12.1 ps. The port's window between the functional setup and the shift
+mode's hold is narrow: both count from a register at the mean clock arrival,
+and 5% OCV acts on 400 ps of clock path that the reference register does not
+share. R5 repairs setup 20 ps past zero at the top and lets hold repair keep
+that margin (commit 4bcaa15); the hold buffers on this path are then faster
+LVT cells, and the flow reads +39.0 ps there.
+
+R5 keeps R4's slice (its cells and wires are unchanged by the commit, whose
+setting is 0 in the slice, which the hashes of its final DEF and GDS show).
+
+S8 (top, R5, commit 4bcaa15, ``--record``), 111 minutes:
+
+::
+
+    SIGNOFF FAIL b2c_top (not signed off): 28 passed; failed: levels;
+        not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  levels       0 of 1 items passed
+            fail b2c_slice: no run of its own has judged this GDS
+    PASS  slack        45 of 45 items passed   (setup +23.2 ps, hold +13.1 ps)
+    PASS  drc, lvs, routing, grid, ir (0.64%), power, electrical, clocks,
+          equiv, gatesim, coverage (99.2% / 97.5%), mutants (26 of 30,
+          16 of 20), and the rest
+
+S6 had been run with ``--out`` outside ``build/signoff``, where ``levels``
+looks for a block's own run. With S6's report copied to
+``build/signoff/b2c_slice`` (the same GDS and RTL, as the hashes in its
+report show), ``signoff run signoff/b2c_top.toml --only levels`` passes
+(S8b). ``make signoff`` writes the slice's run there itself; a whole top run
+after it has not been made, so the top is not signed off and
+``b2c_top:levels`` stands in ``signoff/pending``.
