@@ -303,6 +303,13 @@ at the slow corner, so a register stage of the broadcast or of the symbol ports
 can cover 350 um with half its logic budget to spare. The broadcast has three
 stages (die centre, column, slice edge), and its longest hops are about 320 um
 (centre to an outer column) and 280 um (column to a slice edge).
+A port's budget counts from the mean clock arrival at the registers of its own
+level: at the top, the top's registers of that clock, with every register
+inside a slice left out; at the slice, the slice's registers. The top's
+sign-off and the hand-off timing views see each slice as one cell, and the
+flat timing check across the hierarchy applies the same rule, so one port has
+one budget in all three. In the shift mode the same registers give the mean
+``scan_clk`` arrival.
 Lane inputs are timed against the clock at the pin, so a lane tree of up to
 350 ps needs hold delay on inputs that arrive 0.15 ns after the clock. A lane's
 data and clock take the same way to its slice, so the wire to a north-row slice

@@ -49,6 +49,27 @@ foreach clock [all_clocks] {
 }
 estimate_parasitics -placement
 
+# Clock nets stay out of repair before the tree
+# Repair takes a clock net for data where the constraints read here give it
+# no clock: at the top it strung 63 buffers, up to 33 deep, on scan_clk, which
+# the functional mode holds low. In the shift mode that put the top's own
+# registers 1.2 ns behind the slices' (run R5). The tree builder buffers
+# these nets itself, so every clock port's net and scan_clk's are kept from
+# repair here.
+set clock_port_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_port_nets [get_full_name $source]
+    }
+}
+if {[get_ports -quiet scan_clk] ne ""} {
+    lappend clock_port_nets scan_clk
+}
+set clock_port_nets [get_nets [lmap port [lsort -unique $clock_port_nets] {
+    [[[ord::get_db_block] findBTerm $port] getNet] getName
+}]]
+set_dont_touch $clock_port_nets
+
 # scan_en and test_mode are constant under case analysis in every mode's
 # constraints, and repair passes constant nets by. Lifting the case analysis
 # for this repair gives them buffer trees; without them the clock gates' test
@@ -71,6 +92,7 @@ if {[info exists case_held_inputs]} {
 # Setup repair before the tree, on ideal clocks, so that placed timing shows
 # what the RTL and the floorplan give and not what a later step will mend.
 repair_timing -setup -setup_margin 0
+unset_dont_touch $clock_port_nets
 detailed_placement
 check_placement -verbose
 

@@ -15,15 +15,48 @@ read_db $database
 source flow/platform.tcl
 
 file mkdir $views_dir
+
+# Model constraints
+# One model carries both modes. The functional file gives the functional
+# clocks and their port delays; the shift file, where it is given, adds
+# scan_clk and its port delays. Case analysis is left out, so that each clock
+# reaches every register through its root mux, and the two groups of clocks
+# are exclusive, as the muxes make them. Each port then has arcs against its
+# functional clock and against scan_clk, and scan_clk has the latency of the
+# slice's shift trees.
 set model_sdc $views_dir/model_$::env(CORNER).sdc
-set in [open $::env(SDC)]
 set out [open $model_sdc w]
-foreach line [split [read $in] \n] {
-    if {![string match {*set_driving_cell*} $line]} {
+proc copy_sdc {out file shift} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    puts $out "# from $file"
+    foreach line [split $text \n] {
+        if {[string match {*set_driving_cell*} $line]} {
+            continue
+        }
+        if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""
+            && [regexp {^\s*set_case_analysis\s} $line]} {
+            continue
+        }
+        if {$shift} {
+            # The derates and loads are the functional file's; the port delays
+            # are added beside the functional ones.
+            if {[regexp {^\s*(set_timing_derate|set_load|source)\s} $line]} {
+                continue
+            }
+            regsub {^(\s*set_(input|output)_delay)\s} $line {\1 -add_delay } line
+        }
         puts $out $line
     }
 }
-close $in
+copy_sdc $out $::env(SDC) 0
+if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+    copy_sdc $out $::env(SHIFT_SDC) 1
+    puts $out {set functional_clocks {}}
+    puts $out {foreach clock [all_clocks] {if {[get_name $clock] ne "scan_clk"} {lappend functional_clocks $clock}}}
+    puts $out {set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group $functional_clocks}
+}
 close $out
 
 if {$routed} {

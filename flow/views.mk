@@ -54,12 +54,13 @@ $(3)/$(1).v: $(3)/netlist.stamp
 	test -s $$@
 
 # Each corner's model is written in a session of its own, with only that
-# corner's libraries loaded.
+# corner's libraries loaded. It carries both modes: the functional clocks and
+# scan_clk, each with its arcs and its latency inside the level.
 $(3)/model_%.stamp: FORCE $(2)/final.odb $(2)/final.spef $(6)
-	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(4) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
+	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(4) $(5) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
 $(3)/$(1)_%.lib: $(3)/model_%.stamp
 	rm -f $$@
-	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(4) CORNER=$$* \
+	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(4) SHIFT_SDC=$(5) CORNER=$$* \
 	    LIBERTY_FILES="$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$(subst %,$$*,$(6))" $$($(7)) \
 	    $$(PNR) flow/timing_model.tcl 2>&1 | tee $(3)/model_$$*.log
 	test -s $$@

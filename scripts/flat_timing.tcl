@@ -149,14 +149,37 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 }
 
 # Constraints
-# The port budgets count from the mean clock arrival on a built tree.
+# The port budgets count from the mean clock arrival on a built tree, taken
+# over the top's own registers: the specification's rule for a top port's
+# budget (specification and plan, "Timing budgets"), which the top's sign-off
+# and its timing views apply, since they see each slice as one cell. In this
+# flat view the slices' registers are leaf registers too, so while the
+# constraints are read the register list that the arrival helper takes leaves
+# out every register inside a slice.
 set ::clock_tree_built 1
-if {[catch {
+rename ::sta::all_registers ::flat_all_registers
+proc ::sta::all_registers {args} {
+    set found [::flat_all_registers {*}$args]
+    if {"-clock_pins" ni $args} {
+        return $found
+    }
+    set own {}
+    foreach pin $found {
+        if {![regexp {^u_slice[0-7]/} [get_full_name $pin]]} {
+            lappend own $pin
+        }
+    }
+    return $own
+}
+set constraint_error [catch {
     read_sdc $sdc_file
     foreach file $extra_sdc_files {
         read_sdc $file
     }
-} message]} {
+} message]
+rename ::sta::all_registers {}
+rename ::flat_all_registers ::sta::all_registers
+if {$constraint_error} {
     stop "constraints: $message"
 }
 set_propagated_clock [all_clocks]
