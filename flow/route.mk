@@ -48,7 +48,7 @@ $(2)/final.odb: $(2)/eco.stamp
 	    $$(PNR) flow/eco.tcl 2>&1 | tee $(2)/eco.log
 	test -s $(2)/final.def
 
-$(2)/gds.stamp: FORCE $(2)/final.odb
+$(2)/gds.stamp: FORCE $(2)/final.odb $(8)
 	$$(call stamp,$$@,$(2)/final.def flow/finish.py $(8),$$(LAYOUT_TECHNOLOGY) $$(TECH_LEF) $$(CELL_LEFS) $(7) $$(CELL_LAYOUTS))
 $(2)/final.gds: $(2)/gds.stamp
 	rm -f $$@

@@ -54,18 +54,29 @@ $(3)/$(1).v: $(3)/netlist.stamp
 	test -s $$@
 
 # Each corner's model is written in a session of its own, with only that
-# corner's libraries loaded. It carries both modes: the functional clocks and
-# scan_clk, each with its arcs and its latency inside the level.
-$(3)/model_%.stamp: FORCE $(2)/final.odb $(2)/final.spef $(6)
-	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(4) $(5) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
-$(3)/$(1)_%.lib: $(3)/model_%.stamp
+# corner's libraries loaded, and each mode's in a session of its own too. The
+# view of a corner joins the two: the functional model with the shift mode's
+# scan_clk pin and its arcs added.
+$(3)/model_func_%.stamp: FORCE $(2)/final.odb $(2)/final.spef $(6)
+	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(4) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
+$(3)/model_shift_%.stamp: FORCE $(2)/final.odb $(2)/final.spef $(6)
+	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(5) flow/timing_model.tcl $$(FLOW_COMMON) $$(subst %,$$*,$(6)),$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$($(7)) $$(PNR_VERSION))
+$(3)/$(1)_func_%.lib: $(3)/model_func_%.stamp
 	rm -f $$@
-	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(4) SHIFT_SDC=$(5) CORNER=$$* \
+	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(4) MODE=func CORNER=$$* \
 	    LIBERTY_FILES="$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$(subst %,$$*,$(6))" $$($(7)) \
-	    $$(PNR) flow/timing_model.tcl 2>&1 | tee $(3)/model_$$*.log
+	    $$(PNR) flow/timing_model.tcl 2>&1 | tee $(3)/model_func_$$*.log
 	test -s $$@
+$(3)/$(1)_shift_%.lib: $(3)/model_shift_%.stamp
+	rm -f $$@
+	LEVEL=$(1) BUILD_DIR=$(2) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef VIEWS_DIR=$(3) SDC=$(5) MODE=shift CORNER=$$* \
+	    LIBERTY_FILES="$$(call cell_libs,$$(call view_corner,$$*)) $$(SRAM_LIBS) $$(subst %,$$*,$(6))" $$($(7)) \
+	    $$(PNR) flow/timing_model.tcl 2>&1 | tee $(3)/model_shift_$$*.log
+	test -s $$@
+$(3)/$(1)_%.lib: $(3)/$(1)_func_%.lib $(3)/$(1)_shift_%.lib flow/merge_models.py
+	python3 flow/merge_models.py $(3)/$(1)_func_$$*.lib $(3)/$(1)_shift_$$*.lib $$@
 
-.PRECIOUS: $(3)/model_%.stamp $(3)/$(1)_%.lib
+.PRECIOUS: $(3)/model_func_%.stamp $(3)/model_shift_%.stamp $(3)/$(1)_func_%.lib $(3)/$(1)_shift_%.lib $(3)/$(1)_%.lib
 
 $(1)_VIEWS := $(addprefix $(3)/$(1),.gds .lef .v .spef .func.sdc .shift.sdc) \
     $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib)
@@ -120,3 +131,25 @@ utilization-bad:
 	    $(PNR) scripts/check_utilization.tcl 2>&1) || status=$$?; \
 	    grep -E '^(PASS|FAIL|INFO) ' <<< "$$report"; test $$status -eq 1 && grep -q '^FAIL utilization_floorplan: 25.6% ' <<< "$$report"
 	@echo "the utilization check failed on the broken floorplan"
+
+# Cells of each routed level by kind, beside the synthesis count, and its hold
+# buffers by mode and end
+CELL_COUNT_DIR ?= $(BUILD)/cell_counts
+.PHONY: cell-counts cell-counts-slice cell-counts-top
+
+# $(1) level, $(2) routed folder, $(3) synthesized netlist, $(4) functional SDC, $(5) shift SDC, $(6) macro models, with % for the corner
+define cell_counts
+	mkdir -p $(CELL_COUNT_DIR)
+	LEVEL=$(1) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef SYNTH_NETLIST=$(3) SDC=$(4) SHIFT_SDC=$(5) \
+	    LIBERTY_FILES="$(call cell_libs,SS) $(subst %,ss,$(6))" FAST_LIBERTY_FILES="$(call cell_libs,FF) $(subst %,ff,$(6))" REPORT=$(CELL_COUNT_DIR)/$(1).txt \
+	    $(PNR) scripts/cell_counts.tcl > $(CELL_COUNT_DIR)/$(1).log 2>&1 || { tail -n 5 $(CELL_COUNT_DIR)/$(1).log; false; }
+	cat $(CELL_COUNT_DIR)/$(1).txt
+endef
+
+cell-counts: cell-counts-slice cell-counts-top
+
+cell-counts-slice: $(SLICE_ROUTED_DIR)/final.odb $(SLICE_ROUTED_DIR)/final.spef
+	$(call cell_counts,b2c_slice,$(SLICE_ROUTED_DIR),$(BUILD)/b2c_slice/synth.v,constraints/b2c_slice.func.sdc,constraints/b2c_slice.shift.sdc,$(SRAM_LIBS))
+
+cell-counts-top: $(TOP_ROUTED_DIR)/final.odb $(TOP_ROUTED_DIR)/final.spef $(SLICE_VIEWS_DIR)/b2c_slice_ss.lib $(SLICE_VIEWS_DIR)/b2c_slice_ff.lib
+	$(call cell_counts,b2c_top,$(TOP_ROUTED_DIR),$(BUILD)/b2c_top/synth.v,constraints/b2c_top.func.sdc,constraints/b2c_top.shift.sdc,$(SRAM_LIBS) $(SLICE_VIEWS_DIR)/b2c_slice_%.lib)
