@@ -273,11 +273,12 @@ signoff:
 	$(call own_check,slvt-share,slvt_share)
 	$(call own_check,utilization,utilization)
 	$(call own_check,idle-power,idle_power)
+	$(call own_check,pin-order,pin_order)
 	$(MAKE) -f tests/cases/floorplan_bad/Makefile
 	$(MAKE) -f tests/cases/scan_bad/Makefile
 	$(MAKE) -f tests/cases/four_state_bad/Makefile
 	$(MAKE) -f tests/cases/flat_timing_bad/Makefile
-	$(MAKE) slvt-share-bad utilization-bad idle-power-bad
+	$(MAKE) slvt-share-bad utilization-bad idle-power-bad pin-order-bad
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TEST_DIR)

@@ -120,3 +120,52 @@ utilization-bad:
 	    $(PNR) scripts/check_utilization.tcl 2>&1) || status=$$?; \
 	    grep -E '^(PASS|FAIL|INFO) ' <<< "$$report"; test $$status -eq 1 && grep -q '^FAIL utilization_floorplan: 25.6% ' <<< "$$report"
 	@echo "the utilization check failed on the broken floorplan"
+
+# Pin orders
+# Each level's pins by edge, written from its routed DEF into its views. The
+# check holds them to the port tables of the interface specification, and at
+# the top to the lane order and the centred clock pins of the floorplan. To
+# read another layout, point SLICE_PIN_DEF and TOP_PIN_DEF at it rather than
+# the routed folders, so that the pin files still go to this build.
+SLICE_PIN_DEF ?= $(SLICE_ROUTED_DIR)/final.def
+TOP_PIN_DEF ?= $(TOP_ROUTED_DIR)/final.def
+SLICE_PINS ?= $(SLICE_VIEWS_DIR)/b2c_slice.pins
+TOP_PINS ?= $(TOP_VIEWS_DIR)/b2c_top.pins
+PIN_SPEC := doc/interface.rst
+PINS_BAD := tests/cases/pins_bad
+
+.PHONY: pins pins-slice pins-top pin-order pin-order-bad
+pins-slice: $(SLICE_PINS)
+pins-top: $(TOP_PINS)
+pins: pins-slice pins-top
+
+$(SLICE_ROUTED_DIR)/final.def: $(SLICE_ROUTED_DIR)/final.odb ;
+$(TOP_ROUTED_DIR)/final.def: $(TOP_ROUTED_DIR)/final.odb ;
+
+$(SLICE_PINS): $(SLICE_PIN_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py write --def $< --level b2c_slice --out $@
+
+$(TOP_PINS): $(TOP_PIN_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py write --def $< --level b2c_top --out $@
+
+# $(1) level, $(2) name of its routing layer settings, $(3) pin file
+pin_check = python3 scripts/pin_order.py check --level $(1) --spec $(PIN_SPEC) \
+    --layers $(patsubst MIN_ROUTING_LAYER=%,%,$(filter MIN_ROUTING_LAYER=%,$($(2)))) \
+    $(patsubst MAX_ROUTING_LAYER=%,%,$(filter MAX_ROUTING_LAYER=%,$($(2)))) $(3)
+
+pin-order: $(SLICE_PINS) $(TOP_PINS) $(PIN_SPEC)
+	status=0; \
+	$(call pin_check,b2c_slice,SLICE_LAYERS,$(SLICE_PINS)) || status=1; \
+	$(call pin_check,b2c_top,TOP_LAYERS,$(TOP_PINS)) || status=1; \
+	test $$status = 0
+
+# The broken top must give exactly the expected report, and the edited pin
+# file must stop the check at its unparsed line.
+pin-order-bad:
+	python3 scripts/pin_order.py write --def $(PINS_BAD)/bad.def --level b2c_top --out $(BUILD)/pins_bad/b2c_top.pins
+	status=0; report=$$($(call pin_check,b2c_top,TOP_LAYERS,$(BUILD)/pins_bad/b2c_top.pins)) || status=$$?; \
+	    echo "$$report"; test $$status -eq 1 && diff $(PINS_BAD)/expected_report.txt - <<< "$$report"
+	status=0; report=$$($(call pin_check,b2c_top,TOP_LAYERS,$(PINS_BAD)/edited.pins)) || status=$$?; \
+	    echo "$$report"; test $$status -eq 1 \
+	    && grep -qxF "FAIL input: $(PINS_BAD)/edited.pins:9: unparsed line 'west       M4   ring_clk'" <<< "$$report"
+	@echo "the pin order check failed on the broken top and on the edited pin file"
