@@ -7,6 +7,27 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Clock nets stay out of repair before the tree
+# Timing-driven placement and repair take a clock net for data where the
+# constraints read here give it no clock: at the top they strung 63 buffers,
+# up to 33 deep, on scan_clk, which the functional mode holds low. In the
+# shift mode that put the top's own registers 1.2 ns behind the slices' (run
+# R5). The tree builder buffers these nets itself, so every clock port's net
+# and scan_clk's are kept from placement's and repair's buffers.
+set clock_port_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_port_nets [get_full_name $source]
+    }
+}
+if {[get_ports -quiet scan_clk] ne ""} {
+    lappend clock_port_nets scan_clk
+}
+set clock_port_nets [get_nets [lmap port [lsort -unique $clock_port_nets] {
+    [[[ord::get_db_block] findBTerm $port] getNet] getName
+}]]
+set_dont_touch $clock_port_nets
+
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
@@ -49,26 +70,6 @@ foreach clock [all_clocks] {
 }
 estimate_parasitics -placement
 
-# Clock nets stay out of repair before the tree
-# Repair takes a clock net for data where the constraints read here give it
-# no clock: at the top it strung 63 buffers, up to 33 deep, on scan_clk, which
-# the functional mode holds low. In the shift mode that put the top's own
-# registers 1.2 ns behind the slices' (run R5). The tree builder buffers
-# these nets itself, so every clock port's net and scan_clk's are kept from
-# repair here.
-set clock_port_nets {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_port_nets [get_full_name $source]
-    }
-}
-if {[get_ports -quiet scan_clk] ne ""} {
-    lappend clock_port_nets scan_clk
-}
-set clock_port_nets [get_nets [lmap port [lsort -unique $clock_port_nets] {
-    [[[ord::get_db_block] findBTerm $port] getNet] getName
-}]]
-set_dont_touch $clock_port_nets
 
 # scan_en and test_mode are constant under case analysis in every mode's
 # constraints, and repair passes constant nets by. Lifting the case analysis
