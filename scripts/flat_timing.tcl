@@ -69,8 +69,8 @@ file mkdir $report_dir
 set summary_file $report_dir/${corner}_${mode}.txt
 file delete -force $summary_file $report_dir/${corner}_${mode}_setup.txt $report_dir/${corner}_${mode}_hold.txt
 
-if {$corner ni {ss ff}} {
-    stop "CORNER is '$corner', not ss or ff"
+if {$corner ni {ss tt ff}} {
+    stop "CORNER is '$corner', not ss, tt or ff"
 }
 if {$mode ni {func shift}} {
     stop "MODE is '$mode', not func or shift"
@@ -154,12 +154,21 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # budget (specification and plan, "Timing budgets"), which the top's sign-off
 # and its timing views apply, since they see each slice as one cell. In this
 # flat view the slices' registers are leaf registers too, so while the
-# constraints are read the register list that the arrival helper takes leaves
-# out every register inside a slice.
+# constraints are read the register lists that the arrival helper takes (it
+# has one way for OpenSTA and one for the router) leave out every register
+# inside a slice.
 set ::clock_tree_built 1
-rename ::sta::all_registers ::flat_all_registers
-proc ::sta::all_registers {args} {
-    set found [::flat_all_registers {*}$args]
+set register_commands {}
+foreach command {::all_registers ::sta::all_registers} {
+    if {[info commands $command] ne ""} {
+        set original ::flat_original[llength $register_commands]
+        rename $command $original
+        proc $command {args} [format {own_registers %s {*}$args} $original]
+        append register_commands " $command $original"
+    }
+}
+proc own_registers {original args} {
+    set found [$original {*}$args]
     if {"-clock_pins" ni $args} {
         return $found
     }
@@ -177,8 +186,10 @@ set constraint_error [catch {
         read_sdc $file
     }
 } message]
-rename ::sta::all_registers {}
-rename ::flat_all_registers ::sta::all_registers
+foreach {command original} $register_commands {
+    rename $command {}
+    rename $original $command
+}
 if {$constraint_error} {
     stop "constraints: $message"
 }

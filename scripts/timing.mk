@@ -11,7 +11,7 @@ FLAT_SLICE_SPEF ?= $(SLICE_DIR)/final.spef
 # The functional mode adds the slices' own crossings
 FLAT_EXTRA_SDC_func ?= constraints/b2c_top.flat.sdc
 FLAT_EXTRA_SDC_shift ?=
-FLAT_CORNERS := ss ff
+FLAT_CORNERS := ss tt ff
 FLAT_MODES := func shift
 
 define flat_session
