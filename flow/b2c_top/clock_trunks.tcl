@@ -22,7 +22,7 @@
 #
 # cts.tcl calls trunk_disconnect before the trees, trunk_build after them,
 # and trunk_pad once the SRAMs' clock pins have moved, for each port in
-# trunk_ports, and trunk_finish last.
+# trunk_ports.
 
 set trunk_ports {core_clk cpri_clk}
 # Clock inverters (CKINVDCx20, in pairs) in place of these buffers made the
@@ -30,9 +30,6 @@ set trunk_ports {core_clk cpri_clk}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_hop 150.0
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
-# Input ports whose first registers are clocked one buffer later
-set trunk_late_ports {slot_strobe}
-set trunk_late_buffer BUFx4_ASAP7_75t_L
 # The slices' registers are aimed this much after the top's (ps). The vector
 # broadcast into the slices missed setup by 23 ps with the two sides level at
 # the tree, and by 7 ps with this aim at 30 ps.
@@ -418,35 +415,4 @@ proc trunk_slice_arrival {pins internal} {
         set total [expr {$total + [clock_arrival [get_pins $name] max]}]
     }
     return [expr {$total / [llength $pins] + $internal}]
-}
-
-# Input registers clocked late
-# The registers that a listed input port reaches without passing another
-# register get one more clock buffer in front of their clock pins, leaf net by
-# leaf net, ahead of timing repair. slot_strobe's six first registers sit in
-# the middle of the slot timer, 270 um from the pin, and missed setup by 6 ps
-# in the functional mode; fenced beside the pin instead, they missed the shift
-# mode's hold by 49 ps, with too little setup left for hold buffers.
-proc trunk_finish {} {
-    global trunk_late_ports trunk_late_buffer
-    foreach port_name $trunk_late_ports {
-        set leaves [dict create]
-        foreach pin [get_fanout -from [get_ports $port_name] -endpoints_only -flat] {
-            set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
-            if {$clock_pin eq ""} {
-                error "clock trunks: [get_full_name $pin] behind $port_name is no register with a CLK pin"
-            }
-            set net [get_full_name [get_nets -of_objects $clock_pin]]
-            dict lappend leaves $net [get_full_name $clock_pin]
-        }
-        if {![dict size $leaves]} {
-            error "clock trunks: $port_name reaches no register"
-        }
-        foreach net [lsort [dict keys $leaves]] {
-            insert_buffer -load_pins [get_pins [dict get $leaves $net]] -buffer_cell $trunk_late_buffer \
-                -buffer_name late_$port_name -net_name late_$port_name
-        }
-        puts "clock trunks: [join [dict values $leaves] {, }] clocked one buffer later"
-    }
-    estimate_parasitics -placement
 }
