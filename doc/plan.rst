@@ -329,8 +329,12 @@ top release register to every slice input          4 core cycles, all eight
 Sizing
 ------
 
-The plan set about 28,000 cells a slice and 18,000 in the top, 242,000 in all.
-Synthesis at SS (commit be4ea0f, ``make synth-slice synth-top``) gives:
+The planned size is what synthesis at SS gives for the frozen RTL (commit
+3088669): 49,309 cells a slice, 37,514 in the top and 431,986 in all, counted
+by ``make cell-counts`` in run R6. The first estimate, about 28,000, 18,000 and
+242,000, is kept beside it in the README. The first synthesis (commit be4ea0f,
+``make synth-slice synth-top``) gave nearly the same figures with a split by
+unit:
 
 ==============  =========  ==========  ================================
 Level           Cells      Registers   Of which
@@ -340,11 +344,13 @@ top, own        36,836     14,605      deskew about 20,300
 whole design    430,764    --          8 slices and the top
 ==============  =========  ==========  ================================
 
-The design is 1.8 times the plan's estimate, mostly because an ASAP7 flop costs
+The design is 1.8 times the first estimate, mostly because an ASAP7 flop costs
 about three cells (a flop with only an inverted output, an inverter and a reset
 or enable gate) and because the transform needs two multiplier lanes to finish
 a symbol within 6,500 cycles. ``WEIGHT_MULTIPLIERS`` therefore stays at 1, the
-setting that comes nearest the planned figures.
+setting that comes nearest the first estimate. Layout adds clock trees, hold
+and repair buffers and tie cells, which ``make cell-counts`` counts by kind on
+the routed levels.
 
 Verification
 ------------

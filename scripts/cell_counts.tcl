@@ -122,9 +122,10 @@ say [format "%-44s %8d" "scan flops among them" $scan_flops]
 # Hold buffers by mode and end
 # Each chain of hold buffers is followed to the pins it ends at. The worst
 # hold path through the chain is found in each mode at both corners, and the
-# chain's delay on that path is taken off its slack: where the slack would
-# then be negative, that mode needs the chain. Chains that no mode needs were
-# left by the repair margin or by an earlier stage's wires.
+# delay of all the hold buffers on that path is taken off its slack: where the
+# slack would then be negative, that mode needs the chain. A chain that no
+# mode needs sits on paths that meet hold on the routed wires without any hold
+# buffer.
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 foreach {mode sdc} [list func $::env(SDC) shift $::env(SHIFT_SDC)] {
@@ -198,34 +199,22 @@ proc end_kind {pin_name} {
     return "logic to an output or a register"
 }
 
-# The delay that the chain adds on a path: from the first chain member's
-# input to the first pin after the last member.
-proc chain_delay {path members} {
-    set names {}
-    foreach member $members {
-        lappend names [$member getName]
-    }
-    set start ""
-    set stop ""
-    set inside 0
+# The delay that hold buffers add on a path: every step into or through a
+# hold buffer. Chains in series on one path are taken together, since each
+# alone may look spare while the path needs them all.
+proc hold_delay {path} {
+    set total 0.0
+    set previous ""
     foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set instance [get_full_name [get_property $pin instance]]
         set arrival [get_property $point arrival]
-        if {$instance in $names} {
-            if {$start eq ""} {
-                set start $arrival
-            }
-            set inside 1
-        } elseif {$inside} {
-            set stop $arrival
-            break
+        set pin [get_property $point pin]
+        set instance [get_property $pin instance]
+        if {$previous ne "" && $instance ne "" && [string match hold* [get_name $instance]]} {
+            set total [expr {$total + $arrival - $previous}]
         }
+        set previous $arrival
     }
-    if {$start eq "" || $stop eq ""} {
-        return ""
-    }
-    return [expr {$stop - $start}]
+    return $total
 }
 
 set by_mode [dict create]
@@ -244,7 +233,7 @@ foreach chain $chains {
             }
             set path [lindex $paths 0]
             set slack [get_property $path slack]
-            set delay [chain_delay $path $members]
+            set delay [hold_delay $path]
             if {$slack eq "" || $delay eq "" || $slack > 1e6} {
                 continue
             }
