@@ -274,6 +274,7 @@ signoff:
 	$(call own_check,utilization,utilization)
 	$(call own_check,idle-power,idle_power)
 	$(call own_check,pin-order,pin_order)
+	$(MAKE) cell-counts
 	$(MAKE) -f tests/cases/floorplan_bad/Makefile
 	$(MAKE) -f tests/cases/scan_bad/Makefile
 	$(MAKE) -f tests/cases/four_state_bad/Makefile
