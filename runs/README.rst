@@ -28,6 +28,8 @@ R3   c8f0952  top    ECO         +7.7      0         +14.8  --        0     55.0
 R4   cab6bf7  slice  ECO         +15.9     0         +10.8  --        0     61.1% util    ``clock_trunks.rst``
 R4   77608d4  top    ECO         +2.7      0         +12.3  --        0     54.6% util    ``clock_trunks.rst``
 R5   4bcaa15  top    ECO         +39.0     0         +10.1  --        0     54.7% util    ``clock_trunks.rst``
+R6   62a9f26  slice  ECO         +15.9     0         +10.8  --        0     61.1% util    ``shift_views.rst``
+R6   62a9f26  top    ECO         +55.4     0         +14.3  --        0     55% util      ``shift_views.rst``
 ===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and
