@@ -160,7 +160,7 @@ $(eval $(call route_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(TOP_SHIFT_SDC),$(SRAM
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
-.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test ci signoff picture clean FORCE
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test latency-checks ci signoff picture clean FORCE
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/grid.odb
@@ -227,6 +227,20 @@ long-test: $(TEST_DIR)/bench
 	rm -f $(TEST_DIR)/failed
 	$(foreach run,$(LONG_RUNS),$(call bench_run,$(run))$(newline))
 	test ! -e $(TEST_DIR)/failed
+
+# The fixed-latency checks alone, against port models that take faults from
+# plusargs (tb/latency_checks_tb.sv); tests/cases/latency_bad runs the faults
+LATENCY_DIR := $(BUILD)/latency_checks
+LATENCY_CHECKS := rtl/top/b2c_broadcast_checks.sv rtl/top/b2c_symbol_port_checks.sv
+LATENCY_ARGS ?=
+
+$(LATENCY_DIR)/bench: tb/latency_checks_tb.sv $(LATENCY_CHECKS)
+	rm -rf $(LATENCY_DIR)
+	$(VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module latency_checks_tb \
+	    $(LATENCY_CHECKS) tb/latency_checks_tb.sv -Mdir $(LATENCY_DIR) -o bench
+
+latency-checks: $(LATENCY_DIR)/bench
+	$(LATENCY_DIR)/bench $(LATENCY_ARGS)
 
 include scripts/power.mk
 
