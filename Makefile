@@ -197,14 +197,14 @@ check-floorplan-top: $(TOP_DIR)/placed.odb
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Testbench
-# The runs are the sign-off's plusargs entries, plus the long runs that do not
-# fit its time budget (the weight swap across a slot boundary takes about 1 ms
-# of simulated time). The fixed-latency checks are bound in from their own
-# files, which only simulation reads.
+# The runs are the sign-off's plusargs entries and its second bench's, plus
+# the long runs that do not fit its time budget (the weight swap across a
+# slot boundary takes about 1 ms of simulated time). The fixed-latency checks
+# are bound in from their own files, which only simulation reads.
 TEST_DIR := $(BUILD)/test
 TEST_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v)) \
     $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v))
-TEST_RUNS := workload idle skew_ppm resets reset_min+seed=1 ring
+TEST_RUNS := workload idle skew_ppm resets reset_min+seed=1 ring bank_swap
 LONG_RUNS := weights_slot delays
 
 $(TEST_DIR)/bench: tb/files.f $(TEST_RTL) $(shell cat tb/files.f 2>/dev/null)

@@ -131,3 +131,15 @@ reason = "every table index is n1 k1 mod 4096 with n1 and k1 below 64, or 64 q m
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain; each is open while its launching clock is low, so a shifted bit is held for half a scan period across the skew between the domains' trees"
+
+# Second bench: the fixed-latency checks bound into the top's symbol ports and
+# broadcast, which the sign-off bench may not reach, and the bank swap run,
+# which does not fit the bench's time budget. It counts for coverage and
+# mutants only, so no gate-level run and no release sees it.
+[[extra_bench]]
+top = "b2c_tb"
+files = ["rtl/top/b2c_broadcast.v", "rtl/top/b2c_core_regs.v", "rtl/top/b2c_cpri_timing.v", "rtl/top/b2c_deskew.v",
+         "rtl/top/b2c_release.v", "rtl/top/b2c_reset_stages.v", "rtl/top/b2c_slot_timing.v",
+         "rtl/top/b2c_symbol_port.v", "rtl/top/b2c_weight_bank.v", "rtl/top/b2c_top.v",
+         "rtl/top/b2c_broadcast_checks.sv", "rtl/top/b2c_symbol_port_checks.sv", "tb/b2c_tb_pkg.sv", "tb/b2c_tb.sv"]
+plusargs = ["+test=workload", "+test=bank_swap"]

@@ -69,6 +69,16 @@ scheme = "qualified"
 from = ["u_ring_node.packet*", "u_ring_node.*handshake.rdata_hold*", "u_ring_node.*handshake.status_hold*"]
 reason = "the address, data and answer of a ring access stay held while the handshake levels cross"
 
+# Second bench: the bank swap run, which does not fit the bench's time budget,
+# with the fixed-latency checks bound in, which the sign-off bench may not
+# carry. It counts for coverage and mutants only. In the mutant runs the
+# design is one flat module, so the bound checks find no instance there and
+# only coverage runs them.
+[[extra_bench]]
+top = "b2c_tb"
+files = ["rtl/top/b2c_broadcast_checks.sv", "rtl/top/b2c_symbol_port_checks.sv", "tb/b2c_tb_pkg.sv", "tb/b2c_tb.sv"]
+plusargs = ["+test=bank_swap"]
+
 # Coverage
 [[coverage.exclude]]
 module = "b2c_twiddle_rom"
