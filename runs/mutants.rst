@@ -1,0 +1,233 @@
+Surviving mutants
+=================
+
+The top's whole sign-off run S8 (commit 4bcaa15) left eight survivors in its
+mutant draw and the slice's run S6 (commit 1d63a83) six. The RTL has not
+changed since, so the sign-off draws the same mutants again. For each we
+decided from the RTL and the interface specification whether a test can
+reach it. Where one can, the stimulus was chosen by reading the RTL and the
+check comes from the specification.
+
+The mutants that a new stimulus could reach were also run by hand (top 92
+and 105, slice 8, 90, 102, 104, 110 and 111): the sign-off's mutant bench of
+each level (``mutants/mutated.v`` of S8 and S6) was rebuilt against this
+branch's testbench and run with ``+signoff_mutant=N``, and with ``-1``, no
+mutant, as the reference that must pass. These builds are not part of the
+repository.
+
+==========  =======  =====================================================  ====================================
+Mutant      Draw     Change                                                 Outcome
+==========  =======  =====================================================  ====================================
+top 2       all      ``b2c_bfp_expand.v:192``, ``take_block`` stuck at 1    equivalent at the slice's ports
+                     in ``m_start``
+top 20      all      ``b2c_egress_fifo.v:80``, entries not cleared by a     open question to the specification
+                     core reset
+top 27      all      ``b2c_slice_regs.v:27``, VECTORS bit 20 stuck at 0     out of reach: 2^20 vectors
+top 29      all      ``b2c_sram_256x256.v:11``, address bit 7 inverted at   equivalent (words relabelled)
+                     one symbol buffer of lane 7
+top 92      control  ``b2c_ifft_sched.v:601``, ``merge_arrives`` stuck at   not reached: the transform ends 4
+                     1 in ``input_write_last``                              cycles early, which the
+                                                                            specification allows
+top 94      control  ``b2c_lane_rx.v:135``, no lane reset of ``f_valid``    equivalent
+top 105     control  ``b2c_weight_bank.v:191``, no ring write into bank 0   caught by ``bank_swap``
+top 109     control  ``b2c_cdc_handshake.v:56``, request raised without     not reached at the specified clocks
+                     waiting for the old acknowledge to fall                and host protocol
+slice 8     all      ``b2c_cp_insert.v:177``, set 0 marked used at every    caught by ``bank_swap``
+                     symbol decision
+slice 90    control  ``b2c_cp_insert.v:149``, pending slot start kept       caught by ``bank_swap``
+                     through the CPRI flush
+slice 102   control  ``b2c_ring_node.v:130``, idle arm of the header        equivalent
+                     byte's multiplexer never selected
+slice 104   control  ``b2c_weight.v:334``, ``wt_valid`` inverted in the     not reached, power only as far as we
+                     weighting's ``busy``                                   can tell
+slice 110   control  ``b2c_cdc_handshake.v:99``, lane acknowledge raised    equivalent at the specified clocks
+                     before the register has answered
+slice 111   control  ``b2c_ifft_sched.v:527``, output reads ahead of input  not reached
+                     reads until the patience limit
+==========  =======  =====================================================  ====================================
+
+Caught by the new run
+---------------------
+
+``bank_swap`` (second bench of both levels, described in the testbench's
+README under Bank swap) writes the bank that becomes free at the first swap
+and reads it in the next slot, lets a slot's stream start fall inside a CPRI
+reset, and runs a slot at REL_PACE 23 with the stream late in the schedule's
+range. The hand runs gave:
+
+* top 105: ``cpri0_iq valid 0 (epoch 0 slot 0 symbol 0 sample 0): expected
+  00100023, got 00000000``. Bank 0 keeps its start contents.
+* slice 90: the same line. The slot start inside the CPRI reset is kept and
+  starts a stream when the flush ends, and the second slot's start is lost
+  behind it.
+* slice 8: ``cpri0_iq valid 4448 (epoch 0 slot 0 symbol 1 sample 4448):
+  expected 00380024, got 00000000``. Symbol 1 sits in set 0, whose input has
+  begun when symbol 0 (set 1) is decided, so the mutant marks it used and
+  sends zeros.
+
+The reference run ``-1`` passed in both builds. The sign-off's own mutant runs
+are listed under Results.
+
+Not caught
+----------
+
+"Equivalent" below is argued from the RTL, not proved. The sign-off tried no
+proof on the top's survivors (it gives the design's size as the reason) and
+proved none of the slice's survivors equivalent.
+
+**Top 2.** The mutant differs only when a frame's payload starts without a
+block being taken, that is a frame with ``numPrbu`` 0. Then ``m_valid`` is 0,
+so the stock, exponent, pair count and subcarrier hold, and no pair leaves,
+because the stock holds fewer nibbles than one pair. What changes is the tag
+of that cycle, which reaches the ingress FIFO only with an end marker, and
+``b2c_beam_out`` never loads an end marker's tag (its word clock is enabled
+for data words only). See also the weakness below.
+
+**Top 27.** Bit 20 of VECTORS first rises after 2^20 = 1,048,576 vectors,
+about 23 slots of 14 uplink symbols or 11.4 ms. VECTORS is read-only and
+resets to 0, so it cannot be preset.
+
+**Top 29.** The buffer has one address port, so reads and writes both pass
+the inverted bit and the words are only relabelled. From a start of zeros no
+output changes. The sign-off sets such a mutant aside for a kit RAM, but did
+not try it at the top, whose size it gives as the reason.
+
+**Top 92.** The set turns from input to transform 4 cycles earlier, after the
+read of the last input word instead of its merged write. Pass 1 reads that
+word (subcarrier 3,275 lands in column 37) about 1,180 cycles into its run,
+long after the write, so the data are the same and the symbol is ready 4
+cycles earlier. The specification bounds the transform only from above
+(6,500 cycles after the last input). At the lowest output latency that the
+specification's schedule allows at pace 16 (33,305 cycles), the ``resets``
+run with ``+out_offset=8081 +out_start=34646`` (latency 33,333, first valid
+8,095 CPRI cycles after each strobe) passed with and without the mutant. A
+test that tells them apart needs a stream start within those 4 cycles of the
+RTL's own finish time, which the specification does not fix.
+
+**Top 94.** In reset the mutant's ``f_valid`` follows ``in_frame``, which the
+same reset holds at 0 from its second cycle. Every register that reads
+``f_valid`` is itself held in reset then, and after the release both versions
+start from 0.
+
+**Top 109.** The ring side can see an acknowledge still high when an access
+starts only if the domain answered after the access had timed out (64 ring
+cycles). A lane domain at its specified clock answers within a few lane
+cycles. Even a late answer falls again within a few ring cycles, while the
+next access to the same node can start only after its packet has returned to
+the host and a new one has travelled round, about 33 ring cycles at least. A
+stopped lane clock could bring it about, but the specification covers
+neither a stopped clock nor what a late answer does.
+
+**Slice 102.** The sign-off's mutant netlist splits ``packet`` by fields, and
+the mutated select feeds only the header byte (bits 63:56; ``_2982_ = _2257_ &
+~on[102]`` in the mutated netlist). In the idle state the mutant loads bits
+55:48 into it in every cycle, which is what a byte capture loads too. The two
+differ only in idle cycles without a capture, and the header byte is read only
+after eight consecutive captures, which refill the whole packet (a gap in
+``ring_in_valid`` restarts the count).
+
+**Slice 104.** The mutant keeps the core clock gate open in every cycle except
+those in which a weighted sample leaves the weighting. In those cycles the next
+vector's weighting, at most 11.5 core cycles behind at REL_PACE 23, or the
+scheduler's own busy flag still holds the gate open: no sample was lost at
+pace 16 (six runs) or at pace 23 (``bank_swap``, two symbol ends). We found no
+input that closes the gate in such a cycle. This is argued, not proved.
+
+**Slice 110.** The lane side raises its acknowledge when it issues the
+request instead of when the register answers. The answer reaches the hold
+registers two lane cycles later (5.1 ns), while the ring side sees the
+acknowledge through a two-stage synchronizer no earlier than 10 ns later and
+takes the data a ring cycle after that. Only a lane clock several times slower
+than the specified 390.625 MHz would show it.
+
+**Slice 111.** Output reads go ahead of input reads until the output has
+waited 20 cycles, instead of after. Only the order of the two kinds of reads
+changes. The 4-entry input queue and the output's lead (a word is read up to
+560 cycles before its first sample leaves) absorb one read's delay at every
+pace the specification allows, and no run reaches the patience limit (see
+the coverage table of the testbench's README). This is argued, not proved.
+
+Open question: top 20
+---------------------
+
+The egress FIFO clears its entries on a core reset, because the write pointer
+can reach the CPRI side before the reset does, so a read in that window
+returns zero. The mutant keeps the old entries, and such a read returns a
+sample of the stream that was running. The interface specification's reset
+table says only that both ends of each egress FIFO are flushed. The question
+for the specification is:
+
+  While ``core_rst_n`` is asserted during a running stream, until the flush
+  has reached the CPRI side, must ``cpriN_iq`` carry zeros for every sample
+  that the egress FIFO hands out, or may it carry samples of the stream that
+  were in the FIFO?
+
+With "zeros" the ``idle`` run can check it (it already resets the core during
+a stream of zeros, which would have to become a stream of data). Until then
+the bench does not check that sample.
+
+Weakness found by reading
+-------------------------
+
+The stock of ``b2c_bfp_expand`` is emptied only when a frame's first block is
+taken. A frame truncated inside a PRB leaves up to one pair less one nibble
+in it. If the next frame has ``numPrbu`` 0 and a narrower width, that
+leftover can amount to a whole pair at the new width, and in every lane cycle
+without input a pair would leave with it. No run builds this sequence, and it
+was not simulated.
+
+Results
+-------
+
+The four sign-off runs below were made on commit ec2d50d, one at a time, each
+into its own folder under ``build/``.
+
+===  ============================================================  ============================  ==========================================
+Run  Command                                                       Folder                        Verdict
+===  ============================================================  ============================  ==========================================
+V1   ``signoff run signoff/b2c_slice.toml --only                   ``build/so_slice_cov``        SIGNOFF PARTIAL b2c_slice (not signed
+     design,bench,coverage``                                                                     off): 3 passed
+V2   ``signoff run signoff/b2c_slice.toml --only mutants``         ``build/so_slice_mutants``    SIGNOFF PARTIAL b2c_slice (not signed
+                                                                                                 off): 1 passed
+V3   ``signoff run signoff/b2c_top.toml --only bench,coverage``    ``build/so_bench``            SIGNOFF PARTIAL b2c_top (not signed off):
+                                                                                                 2 passed
+V4   ``signoff run signoff/b2c_top.toml --only mutants``           ``build/so_mutants``          SIGNOFF PARTIAL b2c_top (not signed off):
+                                                                                                 1 passed
+===  ============================================================  ============================  ==========================================
+
+From the reports::
+
+  V2  mutants  all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+  V2  mutants  control: 80 % (at least 70), 16 of 20 caught (3 others proved equivalent)
+  V4  mutants  all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  V4  mutants  control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The sign-off names the catching run of slice 8, slice 90 and top 105 as
+``b2c_tb.test=bank_swap``. Its survivors are the other eleven of the table
+above.
+
+=================  ============================  ============================
+Figure             Before (S6 slice, S8 top)     After (V1 to V4)
+=================  ============================  ============================
+slice, all         96.7% (29 of 30)              100% (30 of 30)
+slice, control     75% (15 of 20)                80% (16 of 20)
+top, all           86.7% (26 of 30)              86.7% (26 of 30)
+top, control       80% (16 of 20)                85% (17 of 20)
+slice coverage     99.6% lines, 98.5% branches   99.6% (3,793 of 3,808),
+                                                 98.6% (1,385 of 1,405)
+top coverage       99.2% lines, 97.5% branches   99.2% (4,421 of 4,455),
+                                                 97.6% (1,665 of 1,706)
+bench, six runs    43.7 s (S8)                   40.6 s (V1), 40.0 s (V3)
+=================  ============================  ============================
+
+The sign-off counts the second bench toward these figures but not at a
+release, where its own notes give what the first bench alone reaches: 96.7%
+and 75% of the slice's draws, 86.7% and 80% of the top's, and the old
+coverage figures. The six runs of the first bench are unchanged, and their
+time sits at the 40 s budget or just over it, as it did before, depending on
+the machine's load (the sign-off notes "the runs took 40 s in all; over 40 s
+makes gatesim and mutants slow"). ``bank_swap`` adds about 9 s and stays out
+of them for that reason.
+
+Not run here: the gate-level runs (they do not see the second bench), a
+release run, and a whole sign-off of either level.
