@@ -264,6 +264,7 @@ ci:
 	python3 -m pytest -q model
 	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_slice.ci
 	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_top.ci
+	$(MAKE) -f tests/cases/latency_bad/Makefile
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) early
