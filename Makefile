@@ -160,7 +160,7 @@ $(eval $(call route_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(TOP_SHIFT_SDC),$(SRAM
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
-.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test ci signoff picture clean FORCE
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test latency-checks ci signoff picture clean FORCE
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/grid.odb
@@ -203,14 +203,14 @@ check-floorplan-top: $(TOP_DIR)/placed.odb
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Testbench
-# The runs are the sign-off's plusargs entries, plus the long runs that do not
-# fit its time budget (the weight swap across a slot boundary takes about 1 ms
-# of simulated time). The fixed-latency checks are bound in from their own
-# files, which only simulation reads.
+# The runs are the sign-off's plusargs entries and its second bench's, plus
+# the long runs that do not fit its time budget (the weight swap across a
+# slot boundary takes about 1 ms of simulated time). The fixed-latency checks
+# are bound in from their own files, which only simulation reads.
 TEST_DIR := $(BUILD)/test
 TEST_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v)) \
     $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v))
-TEST_RUNS := workload idle skew_ppm resets reset_min+seed=1 ring
+TEST_RUNS := workload idle skew_ppm resets reset_min+seed=1 ring bank_swap
 LONG_RUNS := weights_slot delays
 
 $(TEST_DIR)/bench: tb/files.f $(TEST_RTL) $(shell cat tb/files.f 2>/dev/null)
@@ -234,6 +234,20 @@ long-test: $(TEST_DIR)/bench
 	$(foreach run,$(LONG_RUNS),$(call bench_run,$(run))$(newline))
 	test ! -e $(TEST_DIR)/failed
 
+# The fixed-latency checks alone, against port models that take faults from
+# plusargs (tb/latency_checks_tb.sv); tests/cases/latency_bad runs the faults
+LATENCY_DIR := $(BUILD)/latency_checks
+LATENCY_CHECKS := rtl/top/b2c_broadcast_checks.sv rtl/top/b2c_symbol_port_checks.sv
+LATENCY_ARGS ?=
+
+$(LATENCY_DIR)/bench: tb/latency_checks_tb.sv $(LATENCY_CHECKS)
+	rm -rf $(LATENCY_DIR)
+	$(VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module latency_checks_tb \
+	    $(LATENCY_CHECKS) tb/latency_checks_tb.sv -Mdir $(LATENCY_DIR) -o bench
+
+latency-checks: $(LATENCY_DIR)/bench
+	$(LATENCY_DIR)/bench $(LATENCY_ARGS)
+
 include scripts/power.mk
 
 # Continuous integration, in this order
@@ -256,6 +270,7 @@ ci:
 	python3 -m pytest -q model
 	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_slice.ci
 	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_top.ci
+	$(MAKE) -f tests/cases/latency_bad/Makefile
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) early
