@@ -142,9 +142,13 @@ Reset alone       Effect
 ================  ============================================================
 ``core_rst_n``    Core logic of the top and all slices returns to its reset
                   state, and every core register returns to its reset value.
-                  Both ends of each ingress and egress FIFO are flushed. The
-                  deskew memories are marked empty. Weight banks return to no
-                  live bank, so unit rows are sent until the first commit.
+                  Both ends of each ingress and egress FIFO are flushed. No
+                  sample written into an egress FIFO before the reset is sent
+                  after it: from the 16th CPRI cycle after ``core_rst_n`` is
+                  asserted at the pin until the next slot start, a slice whose
+                  DELAY is 0 sends zero samples. The deskew memories are
+                  marked empty. Weight banks return to no live bank, so unit
+                  rows are sent until the first commit.
 ``cpri_rst_n``    CPRI logic of the top and all slices is reset, the egress
                   FIFOs are flushed at both ends, and the delay lines restart
                   with zero output. The core side of each slice restarts its
