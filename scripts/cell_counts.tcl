@@ -242,13 +242,13 @@ foreach chain $chains {
             }
         }
     }
-    set key [expr {[llength $needs] == 2 ? "both modes" : [llength $needs] == 1 ? "[lindex $needs 0] mode only" : "margin only"}]
+    set key [expr {[llength $needs] == 2 ? "both modes" : [llength $needs] == 1 ? "[lindex $needs 0] mode only" : "neither mode"}]
     dict incr by_mode $key $size
     dict incr by_end [end_kind [lindex $ends 0]] $size
 }
 say ""
-say "hold buffers by the mode that needs them (slack without the chain below zero at SS or FF)"
-foreach key {"func mode only" "shift mode only" "both modes" "margin only"} {
+say "hold buffers by the mode that needs them (hold slack without the hold buffers on their path below zero at SS or FF)"
+foreach key {"func mode only" "shift mode only" "both modes" "neither mode"} {
     say [format "  %-42s %8d" $key [expr {[dict exists $by_mode $key] ? [dict get $by_mode $key] : 0}]]
 }
 say "hold buffers by the pin their chain ends at"

@@ -1,0 +1,74 @@
+Cells as placed (R6)
+====================
+
+``make cell-counts`` counts each routed level of run R6 by kind, beside the
+library cells of its synthesized netlist. Kinds go by instance name, as the
+flow names what it adds (``clkbuf_*``, ``trunk_*``, ``hold*``, ``input*``,
+``rebuffer*`` and so on), and by cell for taps, fill and ties.
+
+====================================================  ========  ========
+Cells                                                 slice     top
+====================================================  ========  ========
+synthesis, library cells                              49,309    37,514
+routed, library cells without taps and fill           60,559    176,124
+of these, from synthesis (scan flops swapped in)      48,210    36,767
+clock trees, trunks and clock port buffers            836       2,445
+hold buffers                                          6,717     50,532
+port buffers                                          1,020     664
+repair buffers and resized copies                     3,768     85,705
+scan lockup latches                                   3         2
+tie cells                                             5         9
+taps                                                  1,753     45,719
+fill and decap                                        63,560    718,788
+scan flops (among the synthesized cells)              12,791    14,695
+====================================================  ========  ========
+
+Whole design, eight slices and the top: 431,986 cells from synthesis and
+660,596 routed library cells without taps and fill. The top's repair buffers
+are mostly placement's (56,800 ``rebuffer`` cells by the end of placement),
+which buffer the broadcast, the symbol ports and the deskew's long wires
+across a die of 880 by 551 um.
+
+Hold buffers
+------------
+
+For each chain of hold buffers the script finds the worst hold path through
+it in each mode at SS and FF, and takes the delay of every hold buffer on
+that path off the slack. A mode needs the chain where the slack would then be
+below zero.
+
+=====================================  ========  ========
+Hold buffers                           slice     top
+=====================================  ========  ========
+needed in the functional mode only     244       12
+needed in the shift mode only          1,842     1,086
+needed in both modes                   1,207     4,666
+needed in neither mode                 3,424     44,768
+ending at a scan input                 2,451     24,018
+ending at a register's data input      3,497     13,811
+ending in logic before a register      519       10,675
+ending at an SRAM input                38        218
+ending at a slice input                --        1,810
+ending at an output port               212       --
+after the tree stage                   4,331     12,322
+after routing                          5,662     31,091
+after the ECO stage                    6,717     50,532
+=====================================  ========  ========
+
+The slice's routing trial R1 put in about 5,800 hold buffers, mostly for the
+shift mode, where its four trees then ran on ``scan_clk`` unbalanced (Routing
+trial). Since R2 the trees below the root muxes are built again from
+``scan_clk``, so the domains meet in the shift mode as they do in the
+functional one. Now 3,049 hold buffers serve the shift mode, 1,842 of them for
+it alone, and 2,451 of all the slice's hold buffers end at scan inputs. Both
+modes run the same trees below the root muxes, so a data path that needs hold
+delay in one mode often needs it in the other, which gives the 1,207 in both.
+
+Most hold buffers, 3,424 in the slice and 44,768 in the top, sit on paths
+that meet hold at both corners in both modes without any hold buffer on the
+routed wires. Each stage's repair put more in (see the last three rows),
+working on estimated wires and keeping its margin of 10 ps. As a spot check,
+31 such chains of the top (110 buffers) were removed in a scratch session:
+their endpoints' worst hold slack went from +47.2 to +4.6 ps at FF and stayed
+positive in every scene. Taking these buffers out would save area and power
+but needs an ECO of its own with a fresh hold repair; it is not done.
