@@ -240,13 +240,13 @@ LATENCY_DIR := $(BUILD)/latency_checks
 LATENCY_CHECKS := rtl/top/b2c_broadcast_checks.sv rtl/top/b2c_symbol_port_checks.sv
 LATENCY_ARGS ?=
 
-$(LATENCY_DIR)/bench: tb/latency_checks_tb.sv $(LATENCY_CHECKS)
-	rm -rf $(LATENCY_DIR)
+$(LATENCY_DIR)/bench/bench: tb/latency_checks_tb.sv $(LATENCY_CHECKS)
+	rm -rf $(LATENCY_DIR)/bench
 	$(VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module latency_checks_tb \
-	    $(LATENCY_CHECKS) tb/latency_checks_tb.sv -Mdir $(LATENCY_DIR) -o bench
+	    $(LATENCY_CHECKS) tb/latency_checks_tb.sv -Mdir $(LATENCY_DIR)/bench -o bench
 
-latency-checks: $(LATENCY_DIR)/bench
-	$(LATENCY_DIR)/bench $(LATENCY_ARGS)
+latency-checks: $(LATENCY_DIR)/bench/bench
+	$(LATENCY_DIR)/bench/bench $(LATENCY_ARGS)
 
 include scripts/power.mk
 
