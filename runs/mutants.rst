@@ -20,8 +20,8 @@ Mutant      Draw     Change                                                 Outc
 ==========  =======  =====================================================  ====================================
 top 2       all      ``b2c_bfp_expand.v:192``, ``take_block`` stuck at 1    equivalent at the slice's ports
                      in ``m_start``
-top 20      all      ``b2c_egress_fifo.v:80``, entries not cleared by a     open question to the specification
-                     core reset
+top 20      all      ``b2c_egress_fifo.v:80``, entries not cleared by a     equivalent in simulation: the read
+                     core reset                                             side flushes before it can read them
 top 27      all      ``b2c_slice_regs.v:27``, VECTORS bit 20 stuck at 0     out of reach: 2^20 vectors
 top 29      all      ``b2c_sram_256x256.v:11``, address bit 7 inverted at   equivalent (words relabelled)
                      one symbol buffer of lane 7
@@ -147,24 +147,48 @@ changes. The 4-entry input queue and the output's lead (a word is read up to
 pace the specification allows, and no run reaches the patience limit (see
 the coverage table of the testbench's README). This is argued, not proved.
 
-Open question: top 20
----------------------
+Top 20 and the core reset rule
+------------------------------
 
-The egress FIFO clears its entries on a core reset, because the write pointer
-can reach the CPRI side before the reset does, so a read in that window
-returns zero. The mutant keeps the old entries, and such a read returns a
-sample of the stream that was running. The interface specification's reset
-table says only that both ends of each egress FIFO are flushed. The question
-for the specification is:
+Top 20 was first left here as an open question to the
+specification. The interface specification now answers it in its Resets
+section: from the 16th CPRI cycle after ``core_rst_n`` is asserted at the pin
+until the next slot start, a slice whose DELAY is 0 sends zero samples. The
+testbench's monitor holds every run to this rule (see the testbench's README
+under Runs), and the ``resets`` run now resets the core while symbol 0 is
+being sent, with DELAY 0 in every slice. The unmutated design passes. Its last
+nonzero sample leaves in CPRI cycle 6 after the pin, 10 cycles inside the
+limit, and 4,736 samples of the window were compared.
 
-  While ``core_rst_n`` is asserted during a running stream, until the flush
-  has reached the CPRI side, must ``cpriN_iq`` carry zeros for every sample
-  that the egress FIFO hands out, or may it carry samples of the stream that
-  were in the FIFO?
+The mutant still survives, in the hand run and in V7 below. The mutant's old
+entries would be read only if the read side saw the write pointer return to 0
+before it saw the reset. Both cross into the CPRI domain through two-stage
+synchronizers, and the write pointer is cleared one core cycle after the
+slice's reset register falls, which is the very signal the read side
+synchronizes. The read side therefore flushes at the same CPRI edge or an
+earlier one, and every entry read after the reset was written after it. We
+conclude that the mutant is equivalent in simulation at any clock ratio. The
+clearing only guards against two synchronizers that resolve differently in
+silicon. This is argued, not proved.
 
-With "zeros" the ``idle`` run can check it (it already resets the core during
-a stream of zeros, which would have to become a stream of data). Until then
-the bench does not check that sample.
+To see the check fail once, a copy of ``b2c_egress_fifo.v`` in which the core
+reset reaches neither the entries nor the read side (the mutant's change, plus
+``rd_flush`` without ``core_rst_in_cpri_n``) was compiled in place of the
+RTL's under ``build/`` and run with ``+test=resets``. It ended with ``BENCH
+FAIL``::
+
+  ERROR 44959.035 ns: cpri1_iq = ffa6007f in CPRI cycle 16 after core_rst_n was asserted (DELAY 0)
+  ERROR 44967.173 ns: cpri1_iq = ffa6007f in CPRI cycle 18 after core_rst_n was asserted (DELAY 0)
+  INFO 56392.211 ns: core reset window closed: 4736 samples of DELAY 0 slices checked, last nonzero in CPRI cycle 18 after the pin
+
+Antennas 2, 5, 6 and 7 failed in the same two cycles, and these ten lines were
+the run's only errors (``10 errors, 0 notes``). Antennas 0, 3 and 4
+carried zeros, because their lanes' frames of symbol 0 were dropped after the
+lane reset. The single-mutant bench of the top (``mutants/mutated.v`` of V4)
+was rebuilt against commit 6390be1 and run with ``+test=resets`` and
+``+test=idle``: mutant 20 and the reference ``-1`` both passed, and the
+``resets`` runs printed the same window line as the unmutated design (last
+nonzero sample in CPRI cycle 6).
 
 Weakness found by reading
 -------------------------
@@ -228,6 +252,55 @@ time sits at the 40 s budget or just over it, as it did before, depending on
 the machine's load (the sign-off notes "the runs took 40 s in all; over 40 s
 makes gatesim and mutants slow"). ``bank_swap`` adds about 9 s and stays out
 of them for that reason.
+
+Runs with the core reset rule
+-----------------------------
+
+The three sign-off runs below were made on commit 6390be1, which adds the
+core reset rule to the testbench, one at a time and each into its own folder.
+
+===  ============================================================  ============================  ==========================================
+Run  Command                                                       Folder                        Verdict
+===  ============================================================  ============================  ==========================================
+V5   ``signoff run signoff/b2c_top.toml --only bench,coverage``    ``build/so_bench20``          SIGNOFF PARTIAL b2c_top (not signed off):
+                                                                                                 2 passed
+V6   ``signoff run signoff/b2c_slice.toml --only                   ``build/so_slice_bench20``    SIGNOFF PARTIAL b2c_slice (not signed
+     bench,coverage``                                                                            off): 2 passed
+V7   ``signoff run signoff/b2c_top.toml --only mutants``           ``build/so_mutants20``        SIGNOFF PARTIAL b2c_top (not signed off):
+                                                                                                 1 passed
+===  ============================================================  ============================  ==========================================
+
+From the reports::
+
+  V6  bench    note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+  V7  mutants  all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  V7  mutants  control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+  V7  mutants.csv  20,all,survived,,"rtl/slice/b2c_egress_fifo.v:80: u_slice4.core_rst_q stuck at 1 ..."
+
+V7 leaves the same seven survivors as V4. The slice's mutant check was not
+run again.
+
+=================  ============================  ============================
+Figure             V1 to V4                      V5 to V7
+=================  ============================  ============================
+top, all           86.7% (26 of 30)              86.7% (26 of 30)
+top, control       85% (17 of 20)                85% (17 of 20)
+slice coverage     99.6% (3,793 of 3,808),       99.6% (3,793 of 3,808),
+                   98.6% (1,385 of 1,405)        98.6% (1,385 of 1,405)
+top coverage       99.2% (4,421 of 4,455),       99.2% (4,421 of 4,455),
+                   97.6% (1,665 of 1,706)        97.6% (1,665 of 1,706)
+bench, six runs    40.6 s (V1), 40.0 s (V3)      51.9 s (V6), 36.8 s (V5)
+simulated time     639 us (V3)                   642 us (V5)
+=================  ============================  ============================
+
+The six runs now simulate 3 us more, all in ``resets``, whose CPRI reset now
+follows the core reset and its register reads, and which writes ANTENNA once
+more. The check itself adds a comparison per sample. V6 ran while the
+machine's load average stood at about 25 on its 15 cores. Against V1, its
+unchanged runs took longer too (``idle`` 2.2 s against 1.1 s, ``ring`` 10.1 s
+against 7.8 s, ``reset_min`` 9.9 s against 8.1 s), about as much as
+``resets`` (9.4 s against 7.2 s). V5, made a few minutes earlier, stayed
+within the 40 s budget.
 
 Not run here: the gate-level runs (they do not see the second bench), a
 release run, and a whole sign-off of either level.
