@@ -256,8 +256,9 @@ of them for that reason.
 Runs with the core reset rule
 -----------------------------
 
-The three sign-off runs below were made on commit 6390be1, which adds the
-core reset rule to the testbench, one at a time and each into its own folder.
+The sign-off runs below were made one at a time, each into its own folder.
+V5 to V7 ran on commit 6390be1, which adds the core reset rule to the
+testbench, and V8 on commit 683f20e, whose testbench is the same.
 
 ===  ============================================================  ============================  ==========================================
 Run  Command                                                       Folder                        Verdict
@@ -268,11 +269,14 @@ V6   ``signoff run signoff/b2c_slice.toml --only                   ``build/so_sl
      bench,coverage``                                                                            off): 2 passed
 V7   ``signoff run signoff/b2c_top.toml --only mutants``           ``build/so_mutants20``        SIGNOFF PARTIAL b2c_top (not signed off):
                                                                                                  1 passed
+V8   ``signoff run signoff/b2c_slice.toml --only                   ``build/so_slice_bench20b``   SIGNOFF PARTIAL b2c_slice (not signed
+     bench,coverage`` (V6 again)                                                                 off): 2 passed
 ===  ============================================================  ============================  ==========================================
 
 From the reports::
 
   V6  bench    note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+  V8  bench    note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
   V7  mutants  all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
   V7  mutants  control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
   V7  mutants.csv  20,all,survived,,"rtl/slice/b2c_egress_fifo.v:80: u_slice4.core_rst_q stuck at 1 ..."
@@ -281,7 +285,7 @@ V7 leaves the same seven survivors as V4. The slice's mutant check was not
 run again.
 
 =================  ============================  ============================
-Figure             V1 to V4                      V5 to V7
+Figure             V1 to V4                      V5 to V8
 =================  ============================  ============================
 top, all           86.7% (26 of 30)              86.7% (26 of 30)
 top, control       85% (17 of 20)                85% (17 of 20)
@@ -289,7 +293,8 @@ slice coverage     99.6% (3,793 of 3,808),       99.6% (3,793 of 3,808),
                    98.6% (1,385 of 1,405)        98.6% (1,385 of 1,405)
 top coverage       99.2% (4,421 of 4,455),       99.2% (4,421 of 4,455),
                    97.6% (1,665 of 1,706)        97.6% (1,665 of 1,706)
-bench, six runs    40.6 s (V1), 40.0 s (V3)      51.9 s (V6), 36.8 s (V5)
+bench, six runs    40.6 s (V1), 40.0 s (V3)      51.9 s (V6), 45 s (V8),
+                                                 36.8 s (V5)
 simulated time     639 us (V3)                   642 us (V5)
 =================  ============================  ============================
 
@@ -299,8 +304,10 @@ more. The check itself adds a comparison per sample. V6 ran while the
 machine's load average stood at about 25 on its 15 cores. Against V1, its
 unchanged runs took longer too (``idle`` 2.2 s against 1.1 s, ``ring`` 10.1 s
 against 7.8 s, ``reset_min`` 9.9 s against 8.1 s), about as much as
-``resets`` (9.4 s against 7.2 s). V5, made a few minutes earlier, stayed
-within the 40 s budget.
+``resets`` (9.4 s against 7.2 s). V8 repeated V6 at a load average of 15 to
+21 and took 45 s, with ``resets`` at 6.2 s, below V1's 7.2 s, and ``idle``
+still at 2.4 s. V5 stayed within the 40 s budget. We take the slice's
+figures over 40 s to follow the load rather than the new check.
 
 Not run here: the gate-level runs (they do not see the second bench), a
 release run, and a whole sign-off of either level.
