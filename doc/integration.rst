@@ -8,11 +8,14 @@ outputs, clocks, resets, configuration ring and scan ports. Nothing passes
 between the copies. These notes tell the gateway's team what the block needs
 around it and what it was signed off with.
 
-The figures come from layout run R5 (the top of commit 4bcaa15 on the slice
-of commit cab6bf7) and from the sign-off runs S6 (slice) and S8 (top). The
-release run will replace them, so they are kept in tables with the run
-beside each. Where a report gives no figure, the table says it was not
-measured.
+The figures come from layout run R6, in which both levels were built from
+commit 844e9c4 in an empty build folder (its layout scripts are those of
+commit 62a9f26, where the run records first name R6), and from its sign-off
+runs S9 (slice) and S10 (top). Where a sign-off report of R6 was not yet
+written, the figure of the earlier run (S6 or S8, on layout R5) stands in its
+place and names that run. The release run will replace them all, so they are kept in
+tables with the run beside each. Where a report gives no figure, the table
+says it was not measured.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
 into the top's views folder:
@@ -26,7 +29,7 @@ File                        Content
 ``b2c_top.spef``            extracted wires
 ``b2c_top.func.sdc``        constraints of the functional mode
 ``b2c_top.shift.sdc``       constraints of the shift mode
-``b2c_top_{ss,tt,ff}.lib``  timing models at the three corners
+``b2c_top_{ss,tt,ff}.lib``  timing models at the three corners, both modes joined
 ``b2c_top.pins``            pin order by edge, with layers and positions
 ==========================  =======================================================
 
@@ -55,39 +58,40 @@ end of the north and south edges and from the south end of the west edge.
 specification* and to the lane order and centred clock pins of the
 *Beamspace-to-CPRI converter: specification and plan*. Regenerate both files from
 the release layout and place against the file, not against this table,
-which summarizes R5.
+which summarizes R6. The pin files written from R6 match those of R5 pin for
+pin, at both levels.
 
 =======  ========================================  =====  ===========================  =====
 Edge     Pins                                      Layer  Position along the edge, um  Run
 =======  ========================================  =====  ===========================  =====
-south    lane 0 (``lane_clk0``, ``lane0_*``)       M5     24.780 to 31.788             R5
-south    lane 1                                    M5     124.716 to 131.724           R5
-south    lane 2                                    M5     235.500 to 242.508           R5
-south    lane 3                                    M5     335.532 to 342.540           R5
-south    ``core_clk``                              M5     437.100                      R5
-south    lane 4                                    M5     446.316 to 453.324           R5
-south    lane 5                                    M5     546.252 to 553.260           R5
-south    lane 6                                    M5     657.036 to 664.044           R5
-south    lane 7                                    M5     757.068 to 764.076           R5
-north    ``cpri0_iq``, ``cpri0_valid``             M5     119.436 to 122.508           R5
-north    CPRI output 1                             M5     219.372 to 222.444           R5
-north    CPRI output 2                             M5     330.156 to 333.228           R5
-north    CPRI output 3                             M5     430.188 to 433.260           R5
-north    ``cpri_rst_n``, ``cpri_clk``              M5     438.636, 442.476             R5
-north    CPRI output 4                             M5     540.972 to 544.044           R5
-north    CPRI output 5                             M5     640.908 to 643.980           R5
-north    CPRI output 6                             M5     751.692 to 754.764           R5
-north    CPRI output 7                             M5     851.724 to 854.796           R5
-west     ``scan_in``, ``scan_out``, chains 0 to    M4     2.892 to 5.868, 545.868 to   R5
+south    lane 0 (``lane_clk0``, ``lane0_*``)       M5     24.780 to 31.788             R6
+south    lane 1                                    M5     124.716 to 131.724           R6
+south    lane 2                                    M5     235.500 to 242.508           R6
+south    lane 3                                    M5     335.532 to 342.540           R6
+south    ``core_clk``                              M5     437.100                      R6
+south    lane 4                                    M5     446.316 to 453.324           R6
+south    lane 5                                    M5     546.252 to 553.260           R6
+south    lane 6                                    M5     657.036 to 664.044           R6
+south    lane 7                                    M5     757.068 to 764.076           R6
+north    ``cpri0_iq``, ``cpri0_valid``             M5     119.436 to 122.508           R6
+north    CPRI output 1                             M5     219.372 to 222.444           R6
+north    CPRI output 2                             M5     330.156 to 333.228           R6
+north    CPRI output 3                             M5     430.188 to 433.260           R6
+north    ``cpri_rst_n``, ``cpri_clk``              M5     438.636, 442.476             R6
+north    CPRI output 4                             M5     540.972 to 544.044           R6
+north    CPRI output 5                             M5     640.908 to 643.980           R6
+north    CPRI output 6                             M5     751.692 to 754.764           R6
+north    CPRI output 7                             M5     851.724 to 854.796           R6
+west     ``scan_in``, ``scan_out``, chains 0 to    M4     2.892 to 5.868, 545.868 to   R6
          31                                               548.844
-west     ``scan_out[35:32]``, ``scan_en``,         M4     273.132 to 297.036           R5
+west     ``scan_out[35:32]``, ``scan_en``,         M4     273.132 to 297.036           R6
          ``test_mode``, ``ring_clk``,
          ``scan_clk``
-west     ``slot_strobe``, ``ring_in_*``,           M4     318.252 to 321.036           R5
+west     ``slot_strobe``, ``ring_in_*``,           M4     318.252 to 321.036           R6
          ``ring_rst_n``
-west     ``core_rst_n``                            M4     335.052                      R5
-west     ``ring_out_*``                            M4     545.004 to 545.772           R5
-west     ``scan_in[35:32]``                        M4     0.780, 549.996 to 550.476    R5
+west     ``core_rst_n``                            M4     335.052                      R6
+west     ``ring_out_*``                            M4     545.004 to 545.772           R6
+west     ``scan_in[35:32]``                        M4     0.780, 549.996 to 550.476    R6
 =======  ========================================  =====  ===========================  =====
 
 The east edge has no pins. A lane's 74 pins and a CPRI output's 33 stand
@@ -116,9 +120,9 @@ across the die. The M7 straps are the block's supply pins:
 =====  ========  ========  ==========  ==============================================  =====
 Layer  Width um  Pitch um  Direction   Straps                                          Run
 =====  ========  ========  ==========  ==============================================  =====
-M5     0.12      5.4       vertical    VDD and VSS pairs of the top's core grid        R5
-M6     0.288     5.4       horizontal  VDD and VSS pairs of the top's core grid        R5
-M7     0.544     10.8      vertical    81 VDD and 81 VSS, from y = 2.151 to 549.189    R5
+M5     0.12      5.4       vertical    VDD and VSS pairs of the top's core grid        R6
+M6     0.288     5.4       horizontal  VDD and VSS pairs of the top's core grid        R6
+M7     0.544     10.8      vertical    81 VDD and 81 VSS, from y = 2.151 to 549.189    R6
 =====  ========  ========  ==========  ==============================================  =====
 
 In R0 the VDD straps are centred at x = 3.832 + 10.8 k um and the VSS straps
@@ -142,14 +146,17 @@ slice  VDD     0.433% (3.03 mV)  1%     S6
 slice  VSS     0.389% (2.73 mV)  1%     S6
 =====  ======  ================  =====  =====
 
-Added at their worst points, the two levels use 1.08% of the converter's 3%.
+These drops are those of layout R5, and the figures of S9 and S10 for R6
+will replace them. Added at their worst points, the two levels use 1.08% of
+the converter's 3% (S6 and S8).
 The gateway's own grid, from its supply to the M7 straps, is outside these
 figures. The specification sets no share for it, so the gateway's team sets
 that budget, and it can count on the block staying within 3% inside. Dynamic
 drop and electromigration were not measured.
 
-The block used 295.2 mW at TT on the workload run (S8), 277.7 mW of it
-reported as macro power (SRAMs and slices).
+The block used 295.2 mW at TT on the workload run (S8, layout R5), 277.7 mW
+of it reported as macro power (SRAMs and slices). S10's figure for R6 will
+replace it.
 
 Clocks
 ------
@@ -181,19 +188,22 @@ Insertion from the pin, read from the ``min_clock_tree_path`` and
 ===================================  ==========  ==========  ==========  =====
 Clock                                SS          TT          FF          Run
 ===================================  ==========  ==========  ==========  =====
-``core_clk``                         528 to 722  405 to 554  336 to 461  R5
-``cpri_clk``                         516 to 653  413 to 521  345 to 445  R5
-``lane_clk0``, 2, 4, 6 (south row)   226 to 275  167 to 202  134 to 165  R5
-``lane_clk1``, 3, 5, 7 (north row)   402 to 471  314 to 367  264 to 309  R5
-``ring_clk``                         487 to 550  376 to 420  312 to 347  R5
-``scan_clk``                         --          --          --          R5
+``core_clk``                         553 to 722  418 to 555  341 to 461  R6
+``cpri_clk``                         516 to 641  413 to 509  346 to 432  R6
+``lane_clk0``, 2, 4, 6 (south row)   226 to 275  167 to 202  134 to 165  R6
+``lane_clk1``, 3, 5, 7 (north row)   400 to 467  313 to 363  263 to 306  R6
+``ring_clk``                         475 to 552  368 to 423  306 to 351  R6
+``scan_clk`` (shift mode)            783 to 961  594 to 724  486 to 595  R6
 ===================================  ==========  ==========  ==========  =====
 
-The R5 models carry the functional mode only, so ``scan_clk`` has no arc in
-them. Its insertion comes with the release views, which carry both modes.
-The odd lanes' clocks are later because their slices stand in the north row.
-Their data take the same way, so the lane budget at the pin holds for every
-lane.
+Each corner's view joins two models, each written from one mode's
+constraints. The functional model gives every clock but ``scan_clk``, and the
+shift model gives ``scan_clk`` with its clock tree path arcs and every arc
+timed against it, so the ``scan_clk`` row comes from the shift part of the
+view. In the shift mode ``scan_clk`` reaches every register through its
+domain's root mux and tree. The odd lanes' clocks are later because their
+slices stand in the north row. Their data take the same way, so the lane
+budget at the pin holds for every lane.
 
 The port budgets below count from the mean clock arrival at the top's own
 registers, which sign-off measured as:
@@ -207,9 +217,13 @@ Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 ``scan_clk``   1.622     1.172     0.915     shift   S8
 =============  ========  ========  ========  ======  =====
 
+These arrivals are those of layout R5, and S10's figures for R6 will replace
+them.
+
 The gateway times its paths to and from the block with the Liberty view, whose
 arcs already hold these arrivals. Inside the block the flat check still
-misses the specification's insertion and skew targets at SS (see Open items).
+misses the specification's insertion target for ``core_clk`` and
+``cpri_clk`` at SS (see Open items).
 
 Port budgets
 ------------
@@ -249,6 +263,9 @@ Path                                              Slack      Corner  Run
 ``scan_out[35]`` output, shift (setup)            +1.78 ns   SS      S8
 ================================================  =========  ======  =====
 
+These slacks are those of layout R5, and S10's port slacks for R6 will
+replace them.
+
 Scan
 ----
 
@@ -257,7 +274,7 @@ selects ``scan_clk`` (200 MHz) and every clock gate is open. The tester holds
 the resets inactive and the functional clock pins low. There are 36 chains,
 each from ``scan_in[i]`` to ``scan_out[i]``. Chains 4N to 4N+3 pass through
 slice N, and chains 32 to 35 are the top's own. The kit's scan flop has
-only an inverted output, so the data invert at every flop, and in R5 the
+only an inverted output, so the data invert at every flop, and in R6 the
 chains with an odd number of flops come out inverted. A lockup latch stands
 where a chain changes clock domain. It holds the bit for half a cycle and
 adds no shift.
@@ -265,16 +282,18 @@ adds no shift.
 ================  ======  ==============  ========  ===========================
 Chains            Flops   Lockup latches  Polarity  Run
 ================  ======  ==============  ========  ===========================
-4N (in slice N)   3,197   1               inverted  ``make scan-sim-top``, R5
-4N+1, 4N+2        3,198   0               true      ``make scan-sim-top``, R5
-4N+3              3,198   2               true      ``make scan-sim-top``, R5
-32                3,673   0               inverted  ``make scan-sim-top``, R5
-33, 34            3,674   0               true      ``make scan-sim-top``, R5
-35                3,674   2               true      ``make scan-sim-top``, R5
+4N (in slice N)   3,197   1               inverted  ``make scan-sim-top``, R6
+4N+1, 4N+2        3,198   0               true      ``make scan-sim-top``, R6
+4N+3              3,198   2               true      ``make scan-sim-top``, R6
+32                3,673   0               inverted  ``make scan-sim-top``, R6
+33, 34            3,674   0               true      ``make scan-sim-top``, R6
+35                3,674   2               true      ``make scan-sim-top``, R6
 ================  ======  ==============  ========  ===========================
 
 The chains hold 117,023 scan flops in all, and ``make scan-sim-top`` shifted a
-pattern through each of them on the placed netlists of R5 at zero delay. A
+pattern through each of them on the placed netlists of R6 at zero delay. The
+slices' lockup latches come from ``make scan-sim-slice`` on the same
+netlists. Chain lengths, latches and polarities are those of R5. A
 load of the longest chain takes 3,674 shifts, 18.4 us at 200 MHz. Capture,
 test patterns and fault coverage were not measured. The reset synchronizers
 are plain flops and stay off the chains.
@@ -289,11 +308,11 @@ section Resets, which also gives what each reset alone clears).
 ==================  ==================  =========  =================================
 Reset               Domain              Minimum    Pin
 ==================  ==================  =========  =================================
-``core_rst_n``      core, top and all   100 ns     west, 335.052 um (R5)
+``core_rst_n``      core, top and all   100 ns     west, 335.052 um (R6)
                     slices
-``cpri_rst_n``      CPRI                100 ns     north, 438.636 um (R5)
-``ring_rst_n``      ring                100 ns     west, 321.036 um (R5)
-``laneN_rst_n``     lane N only         100 ns     south, among lane N's pins (R5)
+``cpri_rst_n``      CPRI                100 ns     north, 438.636 um (R6)
+``ring_rst_n``      ring                100 ns     west, 321.036 um (R6)
+``laneN_rst_n``     lane N only         100 ns     south, among lane N's pins (R6)
 ==================  ==================  =========  =================================
 
 The domain resets are synchronized once in the top and reach every slice
@@ -350,7 +369,7 @@ core reset just before the strobe of its own pattern slot 0 or program the
 masks rotated to match. In a downlink symbol nothing is released, no rows are
 sent and no transform runs, and the CPRI outputs carry zeros for that symbol.
 Idle standard-cell power was 9.8% of full load (3.81 against 38.70 mW at TT,
-``make idle-power``, R5). The specification does not say when a write to the
+``make idle-power``, R6). The specification does not say when a write to the
 mask takes effect within a running pattern, so changing the pattern in
 service is not covered here.
 
@@ -392,29 +411,29 @@ blocks. This follows from the design and was not measured.
 Open items
 ----------
 
-The top is not signed off, and the open list has these items:
+The open list of the sign-off has one item, the flat check's clock
+insertion at the slow corner:
 
-======================================  ==========================  ===================  ==========================
-Item                                    Limit                       Measured             Run
-======================================  ==========================  ===================  ==========================
-whole sign-off of the top               PASS                        failed ``levels``    S8
-                                                                    only (passes alone,
-                                                                    S8b)
-core_clk insertion, port to register    595 ps                      742.6 ps SS          ``make flat-timing``, R5
-cpri_clk insertion                      595 ps                      660.6 ps SS          ``make flat-timing``, R5
-core_clk skew across the levels         100 ps                      115.5 ps SS          ``make flat-timing``, R5
-setup at ``slot_strobe``'s registers,   0 or better                 -23.8 ps             ``make flat-timing``, R5
-flat, functional
-setup at ``scan_out[25]``, flat, shift  0 or better                 -3.5 ps              ``make flat-timing``, R5
-hold behind slice outputs, flat, shift  0 or better                 -843.1 ps SS,        ``make flat-timing``, R5
-                                                                    -493.2 ps FF
-cells of the whole design               about 242,000 (estimate)    430,764              synthesis, commit be4ea0f
-======================================  ==========================  ===================  ==========================
+======================================  ========  ============  ==================================
+Item                                    Limit     Measured, SS  Run
+======================================  ========  ============  ==================================
+core_clk insertion, port to register    595 ps    736.5 ps      ``make flat-timing``, R6 (62a9f26)
+cpri_clk insertion, port to register    595 ps    649.7 ps      ``make flat-timing``, R6 (62a9f26)
+======================================  ========  ============  ==================================
 
-The block alone meets setup and hold in both modes at every corner (S8), and
-the fast corner meets every clock target in the flat check. The flat shift
-hold misses come from slice views that carried the functional mode only. The
-following were not checked: antenna rules, which the kit does not have (S8),
-and SRAM timing beyond a typical view, which sign-off marks as estimates. The
-kit's SRAMs are abstract views without layout, so their cells in the GDS are
-empty and the GDS cannot go to a foundry as it is.
+Every other clock target of the flat check, the Gray buses, and setup and
+hold in both modes pass at SS, TT and FF in R6, and the fast corner meets the
+insertion limits too. Four trunks have been tried (*Shift mode across the
+hierarchy*, section The fourth clock attempt). At SS the trunk reaches the
+slice pins about 375 ps after the port, the slices add 331 ps (core) and 254
+ps (CPRI) inside, and the top's own registers sit 642 to 737 ps from the port.
+
+S10, the top's whole sign-off of R6, had not finished when these notes were
+written, so the top is not yet signed off. Its last whole run, S8 on R5,
+passed every check but ``levels``, which failed because the slice's report
+lay outside the folder where that check reads it.
+
+The following were not checked: antenna rules, which the kit does not have
+(S8), and SRAM timing beyond a typical view, which sign-off marks as
+estimates. The kit's SRAMs are abstract views without layout, so their cells
+in the GDS are empty and the GDS cannot go to a foundry as it is.
