@@ -11,9 +11,9 @@ around it and what it was signed off with.
 The figures come from layout run R6, in which both levels were built from
 commit 844e9c4 in an empty build folder (its layout scripts are those of
 commit 62a9f26, where the run records first name R6), and from its sign-off
-runs S9 (slice) and S10 (top). Where a sign-off report of R6 was not yet
-written, the figure of the earlier run (S6 or S8, on layout R5) stands in its
-place and names that run. The release run will replace them all, so they are kept in
+runs S9 (slice) and S10 (top). S10 had not finished when these notes were
+written, so the top's sign-off figures still come from S8, on layout R5, and
+name that run. The release run will replace them all, so they are kept in
 tables with the run beside each. Where a report gives no figure, the table
 says it was not measured.
 
@@ -142,17 +142,16 @@ Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
 top    VDD     0.598% (4.18 mV)  2%     S8
 top    VSS     0.643% (4.50 mV)  2%     S8
-slice  VDD     0.433% (3.03 mV)  1%     S6
-slice  VSS     0.389% (2.73 mV)  1%     S6
+slice  VDD     0.433% (3.03 mV)  1%     S9
+slice  VSS     0.389% (2.73 mV)  1%     S9
 =====  ======  ================  =====  =====
 
-These drops are those of layout R5, and the figures of S9 and S10 for R6
-will replace them. Added at their worst points, the two levels use 1.08% of
-the converter's 3% (S6 and S8).
-The gateway's own grid, from its supply to the M7 straps, is outside these
-figures. The specification sets no share for it, so the gateway's team sets
-that budget, and it can count on the block staying within 3% inside. Dynamic
-drop and electromigration were not measured.
+The top's drops are those of layout R5, and S10's figures for R6 will replace
+them. Added at their worst points, the two levels use 1.08% of the converter's
+3% (S8 and S9). The gateway's own grid, from its supply to the M7 straps, is
+outside these figures. The specification sets no share for it, so the
+gateway's team sets that budget, and it can count on the block staying within
+3% inside. Dynamic drop and electromigration were not measured.
 
 The block used 295.2 mW at TT on the workload run (S8, layout R5), 277.7 mW
 of it reported as macro power (SRAMs and slices). S10's figure for R6 will
@@ -421,19 +420,20 @@ core_clk insertion, port to register    595 ps    736.5 ps      ``make flat-timi
 cpri_clk insertion, port to register    595 ps    649.7 ps      ``make flat-timing``, R6 (62a9f26)
 ======================================  ========  ============  ==================================
 
-Every other clock target of the flat check, the Gray buses, and setup and
-hold in both modes pass at SS, TT and FF in R6, and the fast corner meets the
+Every other clock target of the flat check, the Gray buses, and setup and hold
+in both modes pass at SS, TT and FF in R6, and the fast corner meets the
 insertion limits too. Four trunks have been tried (*Shift mode across the
-hierarchy*, section The fourth clock attempt). At SS the trunk reaches the
-slice pins about 375 ps after the port, the slices add 331 ps (core) and 254
-ps (CPRI) inside, and the top's own registers sit 642 to 737 ps from the port.
+hierarchy*, section The fourth clock attempt). At SS in R6 the trunk reaches
+the slice pins about 375 ps after the port, the slices add 331 ps (core) and
+254 ps (CPRI) inside, and the top's own registers sit 642 to 737 ps from the
+port.
 
-S10, the top's whole sign-off of R6, had not finished when these notes were
-written, so the top is not yet signed off. Its last whole run, S8 on R5,
-passed every check but ``levels``, which failed because the slice's report
-lay outside the folder where that check reads it.
+The slice's sign-off S9 passed on R6. S10, the top's whole sign-off of R6, had
+not finished when these notes were written, so the top is not yet signed off.
+Its last whole run, S8 on R5, passed every check but ``levels``, which failed
+because the slice's report lay outside the folder where that check reads it.
 
 The following were not checked: antenna rules, which the kit does not have
-(S8), and SRAM timing beyond a typical view, which sign-off marks as
+(S8, S9), and SRAM timing beyond a typical view, which sign-off marks as
 estimates. The kit's SRAMs are abstract views without layout, so their cells
 in the GDS are empty and the GDS cannot go to a foundry as it is.
