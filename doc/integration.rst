@@ -166,6 +166,15 @@ repeaters to the eight slices. Each ``lane_clkN`` enters among its lane's
 pins, and ``ring_clk`` and ``scan_clk`` on the west edge. The functional
 clocks are asynchronous to each other.
 
+.. image:: clock_trunk_top.png
+   :width: 600
+   :alt: the core_clk trunk of run R6 from the south pin to the eight slice pins
+
+The picture shows the ``core_clk`` trunk of run R6 (``make
+doc/clock_trunk_top.png``): from the pin up to the middle of the die, where
+the top's root mux takes its branch, then an H-tree of repeaters to the clock
+pins on the inner edges of the eight slices.
+
 The constraints give each clock an ideal edge at its pin, with no source
 latency. The block's own paths were signed off with these uncertainties,
 which must also hold the gateway's jitter at the pins:
