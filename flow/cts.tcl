@@ -258,6 +258,7 @@ if {[llength $trunk_ports]} {
     foreach port $trunk_ports {
         trunk_pad $port [dict get $trunk_pins $port]
     }
+    trunk_finish
 }
 
 set report [open $report_dir/cts_sram.txt w]

@@ -22,7 +22,7 @@
 #
 # cts.tcl calls trunk_disconnect before the trees, trunk_build after them,
 # and trunk_pad once the SRAMs' clock pins have moved, for each port in
-# trunk_ports.
+# trunk_ports, and trunk_finish last.
 
 set trunk_ports {core_clk cpri_clk}
 # Clock inverters (CKINVDCx20, in pairs) in place of these buffers made the
@@ -30,6 +30,10 @@ set trunk_ports {core_clk cpri_clk}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_hop 150.0
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
+# Input ports whose first registers are moved near the mean clock arrival,
+# and how far after it they are aimed (ps)
+set trunk_mean_ports {slot_strobe}
+set trunk_port_offset 15.0
 # The slices' registers are aimed this much after the top's (ps). The vector
 # broadcast into the slices missed setup by 23 ps with the two sides level at
 # the tree, and by 7 ps with this aim at 30 ps.
@@ -415,4 +419,64 @@ proc trunk_slice_arrival {pins internal} {
         set total [expr {$total + [clock_arrival [get_pins $name] max]}]
     }
     return [expr {$total / [llength $pins] + $internal}]
+}
+
+# Input ports' first registers near the mean
+# Sign-off holds the registers that a port reaches first within 5% of the
+# period of the mean clock arrival at the top's registers. slot_strobe's six
+# first registers sit in the middle of the slot timer on one of the tree's
+# latest branches, 64 ps after the mean at SS in run R6 (S10). Each of their
+# clock pins moves up its own branch, through buffers only, to the net whose
+# driver comes nearest the mean plus trunk_port_offset; a leaf buffer left
+# with no load is removed.
+proc trunk_finish {} {
+    global trunk_mean_ports trunk_port_offset
+    set block [ord::get_db_block]
+    set target [expr {[trunk_top_arrival core_clk] + $trunk_port_offset}]
+    foreach port_name $trunk_mean_ports {
+        set moved {}
+        foreach pin [get_fanout -from [get_ports $port_name] -endpoints_only -flat] {
+            set clock_pin [$block findITerm "[get_full_name [$pin instance]]/CLK"]
+            if {$clock_pin eq "NULL"} {
+                error "clock trunks: [get_full_name $pin] behind $port_name is no register with a CLK pin"
+            }
+            set leaf_net [$clock_pin getNet]
+            set net $leaf_net
+            set best_net $net
+            set best_gap [expr {abs([clock_arrival [get_pins [get_full_name [$pin instance]]/CLK] max] - $target)}]
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || $driver eq ""} {
+                    break
+                }
+                set driver_inst [$driver getInst]
+                if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+                    break
+                }
+                set net [[$driver_inst findITerm A] getNet]
+                set upstream [$net getFirstOutput]
+                if {$upstream eq "NULL" || $upstream eq ""} {
+                    break
+                }
+                set arrival [clock_arrival [get_pins "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"] max]
+                set gap [expr {abs($arrival - $target)}]
+                if {$gap < $best_gap} {
+                    set best_net $net
+                    set best_gap $gap
+                }
+            }
+            if {$best_net ne $leaf_net} {
+                $clock_pin disconnect
+                $clock_pin connect $best_net
+                lappend moved [get_full_name [$pin instance]]
+                if {[llength [$leaf_net getITerms]] == 1} {
+                    odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
+                    odb::dbNet_destroy $leaf_net
+                }
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "clock trunks: %s's first registers aimed at %.1f ps: %d moved up their branches" \
+            $port_name $target [llength $moved]]
+    }
 }
