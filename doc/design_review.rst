@@ -41,8 +41,8 @@ R8     minor     Pass 2 in place leaves time in digit-         The output reads 
 R9     minor     930 north pins exceed the 687 slots of M5 on  North pins on M3 and M5.                      floorplan check in CI
                  a 66 um edge.
 R10    minor     A register beside an SRAM misses the 50 ps    The SRAMs are clocked about 60 ps before      SRAM clock moves in each tree run
-                 SRAM hold at the fast corner.                 their input registers (see S4).               (``cts_sram.txt``, run R6); hold
-                                                                                                             at the SRAM pins in sign-off S10
+                 SRAM hold at the fast corner.                 their input registers (see S4).               (``cts_sram.txt``, run R7); hold
+                                                                                                             at the SRAM pins in sign-off S12
 S1     serious   Restarting the CPRI output from each          The first synchronized strobe starts a free-  bench ``workload`` cadence check;
                  synchronized strobe changes the sample        running 122,880-cycle counter; later strobes  bench ``ring``: a strobe off the slot
                  cadence by one cycle, since core_clk and      only check it and count mismatches.           period counts once, cadence unbroken
@@ -52,12 +52,12 @@ S2     serious   At 8 cycles a subcarrier 2 us is 266          Release paced at 
                  589 places ahead and 77 samples are lost.     setting; the envelope is stated.              model at both paces
 S3     serious   The timed release keeps sending zero vectors  A TDD uplink mask by symbol and slot; in      bench ``idle``, and ``reset_min``
                  in downlink slots, so no clock gate closes    downlink symbols nothing is released, no      (idle entry and exit);
-                                                                                                             ``make idle-power`` (run R6)
+                                                                                                             ``make idle-power`` (run R7)
                  and the absence counters rise by 45,864 a     rows are sent, no transform runs and the
                  slot.                                         absence counters stay.
 S4     serious   Clocking the SRAMs 60 ps after their input    The SRAMs are clocked about 60 ps before      SRAM clock moves (``cts_sram.txt``,
-                 registers adds 60 ps of hold to about 9,500   their input registers; the 60 ps comes out    run R6); hold at the SRAM pins in
-                                                                                                             sign-off S9 and S10
+                 registers adds 60 ps of hold to about 9,500   their input registers; the 60 ps comes out    run R7); hold at the SRAM pins in
+                                                                                                             sign-off S11 and S12
                  SRAM inputs.                                  of the register-to-SRAM setup path.
 S5     serious   A frame with a corrupted startPrbu wrote      Writes to present words are refused and       bench ``skew_ppm`` (corrupted
                  over samples of a passed frame, and its FCS   counted; a failed frame clears only the       header frame); model test of the
@@ -72,7 +72,7 @@ F3     minor     A 60 ps SRAM clock lead, counted as skew,     The skew limit ho
                  leaves 40 ps for the rest of the tree.        lead is a planned offset and is reported      hold sign-off
                                                                apart.
 F4     serious   core_clk insertion of 595 ps has no split     Measured first: the routed slice takes about  flat timing (``make flat-
-                 between the levels, with about 930 um of      400 ps from its pin, which leaves the top     timing``, run R6);
+                 between the levels, with about 930 um of      400 ps from its pin, which leaves the top     timing``, run R7);
                                                                                                              ``signoff/pending``
                  wire from the pin to the farthest register.   about 200 ps. A miss is listed with its
                                                                figure.

@@ -1,7 +1,7 @@
-Cells as placed (R6)
+Cells as placed (R7)
 ====================
 
-``make cell-counts`` counts each routed level of run R6 by kind, beside the
+``make cell-counts`` counts each routed level of run R7 by kind, beside the
 library cells of its synthesized netlist. Kinds go by instance name, as the
 flow names what it adds (``clkbuf_*``, ``trunk_*``, ``hold*``, ``input*``,
 ``rebuffer*`` and so on), and by cell for taps, fill and ties.
@@ -10,21 +10,21 @@ flow names what it adds (``clkbuf_*``, ``trunk_*``, ``hold*``, ``input*``,
 Cells                                                 slice     top
 ====================================================  ========  ========
 synthesis, library cells                              49,309    37,514
-routed, library cells without taps and fill           60,559    176,124
-of these, from synthesis (scan flops swapped in)      48,210    36,767
+routed, library cells without taps and fill           60,559    175,475
+of these, from synthesis (scan flops swapped in)      48,210    36,958
 clock trees, trunks and clock port buffers            836       2,445
-hold buffers                                          6,717     50,532
-port buffers                                          1,020     664
-repair buffers and resized copies                     3,768     85,705
+hold buffers                                          6,717     50,891
+port buffers                                          1,020     678
+repair buffers and resized copies                     3,768     84,492
 scan lockup latches                                   3         2
 tie cells                                             5         9
 taps                                                  1,753     45,719
-fill and decap                                        63,560    718,788
+fill and decap                                        63,560    720,604
 scan flops (among the synthesized cells)              12,791    14,695
 ====================================================  ========  ========
 
 Whole design, eight slices and the top: 431,986 cells from synthesis and
-660,596 routed library cells without taps and fill. The top's repair buffers
+659,947 routed library cells without taps and fill. The top's repair buffers
 are mostly placement's (56,800 ``rebuffer`` cells by the end of placement),
 which buffer the broadcast, the symbol ports and the deskew's long wires
 across a die of 880 by 551 um.
@@ -40,19 +40,19 @@ below zero.
 =====================================  ========  ========
 Hold buffers                           slice     top
 =====================================  ========  ========
-needed in the functional mode only     244       12
-needed in the shift mode only          1,842     1,086
-needed in both modes                   1,207     4,666
-needed in neither mode                 3,424     44,768
-ending at a scan input                 2,451     24,018
-ending at a register's data input      3,497     13,811
-ending in logic before a register      519       10,675
-ending at an SRAM input                38        218
-ending at a slice input                --        1,810
+needed in the functional mode only     244       24
+needed in the shift mode only          1,842     1,148
+needed in both modes                   1,207     5,313
+needed in neither mode                 3,424     44,406
+ending at a scan input                 2,451     24,170
+ending at a register's data input      3,497     13,585
+ending in logic before a register      519       10,891
+ending at an SRAM input                38        234
+ending at a slice input                --        2,011
 ending at an output port               212       --
-after the tree stage                   4,331     12,322
-after routing                          5,662     31,091
-after the ECO stage                    6,717     50,532
+after the tree stage                   4,331     12,411
+after routing                          5,662     31,012
+after the ECO stage                    6,717     50,891
 =====================================  ========  ========
 
 The slice's routing trial R1 put in about 5,800 hold buffers, mostly for the
@@ -64,11 +64,11 @@ it alone, and 2,451 of all the slice's hold buffers end at scan inputs. Both
 modes run the same trees below the root muxes, so a data path that needs hold
 delay in one mode often needs it in the other, which gives the 1,207 in both.
 
-Most hold buffers, 3,424 in the slice and 44,768 in the top, sit on paths
+Most hold buffers, 3,424 in the slice and 44,406 in the top, sit on paths
 that meet hold at both corners in both modes without any hold buffer on the
 routed wires. Each stage's repair put more in (see the last three rows),
-working on estimated wires and keeping its margin of 10 ps. As a spot check,
-31 such chains of the top (110 buffers) were removed in a scratch session:
+working on estimated wires and keeping its margin of 10 ps. As a spot check on
+R6, 31 such chains of the top (110 buffers) were removed in a scratch session:
 their endpoints' worst hold slack went from +47.2 to +4.6 ps at FF and stayed
 positive in every scene. Taking these buffers out would save area and power
 but needs an ECO of its own with a fresh hold repair; it is not done.
