@@ -168,9 +168,9 @@ clocks are asynchronous to each other.
 
 .. image:: clock_trunk_top.png
    :width: 600
-   :alt: the core_clk trunk of run R6 from the south pin to the eight slice pins
+   :alt: the core_clk trunk of run R7 from the south pin to the eight slice pins
 
-The picture shows the ``core_clk`` trunk of run R6 (``make
+The picture shows the ``core_clk`` trunk of run R7 (``make
 doc/clock_trunk_top.png``): from the pin up to the middle of the die, where
 the top's root mux takes its branch, then an H-tree of repeaters to the clock
 pins on the inner edges of the eight slices.
