@@ -121,6 +121,44 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $delay_cells
+
+# Trees of the inputs held by case analysis
+# Every mode holds these constant, so no repair times their buffer trees, and
+# delay cells had come to drive them: sign-off read 352 ps of slew at SS, over
+# the 320 ps limit, on a branch of scan_en's tree that a chain of delay cells
+# drove (run R7, S12). Delay cells in these trees become plain buffers.
+if {[info exists case_held_inputs]} {
+    set swapped 0
+    set seen [dict create]
+    set stack {}
+    foreach port [get_ports $case_held_inputs] {
+        lappend stack [[$block findBTerm [get_full_name $port]] getNet]
+    }
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB)} $cell]} {
+                continue
+            }
+            if {[string match HB* $cell]} {
+                replace_cell [get_cells [$inst getName]] $case_tree_buffer
+                incr swapped
+            }
+            lappend stack [[$inst findITerm Y] getNet]
+        }
+    }
+    puts "eco: $swapped delay cells in the case-held inputs' trees made buffers"
+}
 detailed_placement
 
 # Wires of every net at a new, moved or resized cell are taken up, so that the

@@ -23,6 +23,10 @@ set sram_clock_lead 60
 set setup_margin 20
 set hold_margin 10
 
+# Cell for the trees of the inputs held by case analysis, which no repair
+# times
+set case_tree_buffer BUFx2_ASAP7_75t_R
+
 # Global route
 # Global routing leaves this share of each layer's tracks to detailed
 # routing, as the kit's own setting does.
