@@ -11,9 +11,9 @@ around it and what it was signed off with.
 The figures come from layout run R6, in which both levels were built from
 commit 844e9c4 in an empty build folder (its layout scripts are those of
 commit 62a9f26, where the run records first name R6), and from its sign-off
-runs S9 (slice) and S10 (top). S10 had not finished when these notes were
-written, so the top's sign-off figures still come from S8, on layout R5, and
-name that run. The release run will replace them all, so they are kept in
+runs S9 (slice) and S12 (top). S12 signed off the top's layout of run R7,
+which differs from R6 only in the clock pins of ``slot_strobe``'s six first
+registers, and it names that run. The release run will replace them all, so they are kept in
 tables with the run beside each. Where a report gives no figure, the table
 says it was not measured.
 
@@ -140,22 +140,20 @@ supplies at their own pins:
 =====  ======  ================  =====  =====
 Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
-top    VDD     0.598% (4.18 mV)  2%     S8
-top    VSS     0.643% (4.50 mV)  2%     S8
+top    VDD     0.794% (5.56 mV)  2%     S12
+top    VSS     0.774% (5.42 mV)  2%     S12
 slice  VDD     0.433% (3.03 mV)  1%     S9
 slice  VSS     0.389% (2.73 mV)  1%     S9
 =====  ======  ================  =====  =====
 
-The top's drops are those of layout R5, and S10's figures for R6 will replace
-them. Added at their worst points, the two levels use 1.08% of the converter's
-3% (S8 and S9). The gateway's own grid, from its supply to the M7 straps, is
+Added at their worst points, the two levels use 1.23% of the converter's 3%
+(S9 and S12). The gateway's own grid, from its supply to the M7 straps, is
 outside these figures. The specification sets no share for it, so the
 gateway's team sets that budget, and it can count on the block staying within
 3% inside. Dynamic drop and electromigration were not measured.
 
-The block used 295.2 mW at TT on the workload run (S8, layout R5), 277.7 mW
-of it reported as macro power (SRAMs and slices). S10's figure for R6 will
-replace it.
+The block used 408.1 mW at TT on the workload run (S12, layout R7), 390.0 mW
+of it reported as macro power (SRAMs and slices).
 
 Clocks
 ------
@@ -219,14 +217,12 @@ registers, which sign-off measured as:
 =============  ========  ========  ========  ======  =====
 Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 =============  ========  ========  ========  ======  =====
-``core_clk``   0.622     0.477     0.394     func    S8
-``cpri_clk``   0.576     0.444     0.369     func    S8
-``ring_clk``   0.528     0.404     0.333     func    S8
-``scan_clk``   1.622     1.172     0.915     shift   S8
+``core_clk``   0.629     0.479     0.393     func    S12
+``cpri_clk``   0.580     0.444     0.365     func    S12
+``ring_clk``   0.519     0.399     0.330     func    S12
+``scan_clk``   0.866     0.657     0.539     shift   S12
 =============  ========  ========  ========  ======  =====
 
-These arrivals are those of layout R5, and S10's figures for R6 will replace
-them.
 
 The gateway times its paths to and from the block with the Liberty view, whose
 arcs already hold these arrivals. Inside the block the flat check still
@@ -264,15 +260,13 @@ The tightest ports in sign-off:
 ================================================  =========  ======  =====
 Path                                              Slack      Corner  Run
 ================================================  =========  ======  =====
-``slot_strobe`` to the slot timer (setup)         +23.2 ps   SS      S8
-``cpri0_iq[19]`` output (setup)                   +246.3 ps  SS      S8
-``cpri7_iq[10]`` output (hold)                    +181.4 ps  FF      S8
-``ring_out_data[3]`` output (hold)                +367.5 ps  SS      S8
-``scan_out[35]`` output, shift (setup)            +1.78 ns   SS      S8
+``slot_strobe`` to the slot timer (setup)         +79.7 ps   SS      S12
+``cpri4_iq[19]`` output (setup)                   +250.1 ps  SS      S12
+``cpri7_iq[9]`` output (hold)                     +173.3 ps  FF      S12
+``scan_out[4]`` output, shift (hold)              +131.7 ps  FF      S12
+``scan_in[19]`` to slice 4, shift (setup)         +0.74 ns   SS      S12
 ================================================  =========  ======  =====
 
-These slacks are those of layout R5, and S10's port slacks for R6 will
-replace them.
 
 Scan
 ----
@@ -437,12 +431,14 @@ the slice pins about 375 ps after the port, the slices add 331 ps (core) and
 254 ps (CPRI) inside, and the top's own registers sit 642 to 737 ps from the
 port.
 
-The slice's sign-off S9 passed on R6. S10, the top's whole sign-off of R6, had
-not finished when these notes were written, so the top is not yet signed off.
-Its last whole run, S8 on R5, passed every check but ``levels``, which failed
-because the slice's report lay outside the folder where that check reads it.
+The slice is signed off (S9 on R6, S11 on R7, the same layout). The top is
+not. Its whole run S12 on R7 passed every check but ``electrical``: six pins
+of one branch of ``scan_en``'s buffer tree reached 352 ps of slew at SS
+against 320 ps. Run R8 mends that branch, and a partial sign-off of R8 passes
+the electrical, slack and clock checks, but no whole run of R8 has been made
+(``runs/closure_signoff.rst``).
 
 The following were not checked: antenna rules, which the kit does not have
-(S8, S9), and SRAM timing beyond a typical view, which sign-off marks as
+(S9, S12), and SRAM timing beyond a typical view, which sign-off marks as
 estimates. The kit's SRAMs are abstract views without layout, so their cells
 in the GDS are empty and the GDS cannot go to a foundry as it is.
