@@ -160,7 +160,7 @@ $(eval $(call route_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(TOP_SHIFT_SDC),$(SRAM
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
-.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test latency-checks ci signoff picture clean FORCE
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test latency-checks ci signoff release commit-views picture clean FORCE
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/grid.odb
@@ -281,10 +281,11 @@ ci:
 # Both levels are built from the committed sources through their hand-off
 # views, the sign-off command judges each with --record, and the checks of our
 # own follow, each with the broken input on which it must fail.
+SIGNOFF_FLAGS ?= --record
 signoff:
-	$(MAKE) gds-slice views-slice gds-top views-top
-	$(SIGNOFF) run signoff/b2c_slice.toml --record
-	$(SIGNOFF) run signoff/b2c_top.toml --record
+	$(MAKE) gds-slice views-slice pins-slice gds-top views-top pins-top
+	$(SIGNOFF) run signoff/b2c_slice.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/b2c_top.toml $(SIGNOFF_FLAGS)
 	$(call own_check,check-floorplan,check_floorplan)
 	$(call own_check,check-floorplan-top,check_floorplan_top)
 	$(call own_check,scan-sim-slice,scan_sim_slice)
@@ -301,6 +302,24 @@ signoff:
 	$(MAKE) -f tests/cases/four_state_bad/Makefile
 	$(MAKE) -f tests/cases/flat_timing_bad/Makefile
 	$(MAKE) slvt-share-bad utilization-bad idle-power-bad pin-order-bad
+
+# Release
+# The whole sign-off under the release bars, which fail any open item.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
+
+# Committed hand-off views
+# The small text views of both levels (abstract LEF, Liberty at each corner,
+# the constraints of both modes and the pin orders) are kept under views/.
+# This rule copies them from the routed build; sign-off's rebuilt check then
+# holds the committed copies equal to the ones that each run builds.
+COMMITTED_VIEW_FILES = .lef _ss.lib _tt.lib _ff.lib .func.sdc .shift.sdc .pins
+commit-views: views-slice pins-slice views-top pins-top
+	mkdir -p views/b2c_slice views/b2c_top
+	for f in $(COMMITTED_VIEW_FILES); do \
+	    cp $(SLICE_VIEWS_DIR)/b2c_slice$$f views/b2c_slice/ && \
+	    cp $(TOP_VIEWS_DIR)/b2c_top$$f views/b2c_top/ || exit 1; \
+	done
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TEST_DIR)

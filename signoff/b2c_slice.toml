@@ -143,3 +143,28 @@ files = ["rtl/top/b2c_broadcast.v", "rtl/top/b2c_core_regs.v", "rtl/top/b2c_cpri
          "rtl/top/b2c_symbol_port.v", "rtl/top/b2c_weight_bank.v", "rtl/top/b2c_top.v",
          "rtl/top/b2c_broadcast_checks.sv", "rtl/top/b2c_symbol_port_checks.sv", "tb/b2c_tb_pkg.sv", "tb/b2c_tb.sv"]
 plusargs = ["+test=workload", "+test=bank_swap"]
+
+# Hand-off views
+# The small text views are committed under views/ (make commit-views copies
+# them from the routed build); each must equal the one just built.
+[[rebuilt]]
+committed = "views/b2c_slice/b2c_slice.lef"
+built = "build/b2c_slice/views/b2c_slice.lef"
+[[rebuilt]]
+committed = "views/b2c_slice/b2c_slice_ss.lib"
+built = "build/b2c_slice/views/b2c_slice_ss.lib"
+[[rebuilt]]
+committed = "views/b2c_slice/b2c_slice_tt.lib"
+built = "build/b2c_slice/views/b2c_slice_tt.lib"
+[[rebuilt]]
+committed = "views/b2c_slice/b2c_slice_ff.lib"
+built = "build/b2c_slice/views/b2c_slice_ff.lib"
+[[rebuilt]]
+committed = "views/b2c_slice/b2c_slice.func.sdc"
+built = "build/b2c_slice/views/b2c_slice.func.sdc"
+[[rebuilt]]
+committed = "views/b2c_slice/b2c_slice.shift.sdc"
+built = "build/b2c_slice/views/b2c_slice.shift.sdc"
+[[rebuilt]]
+committed = "views/b2c_slice/b2c_slice.pins"
+built = "build/b2c_slice/views/b2c_slice.pins"

@@ -93,3 +93,28 @@ reason = "every table index is n1 k1 mod 4096 with n1 and k1 below 64, or 64 q m
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain; each is open while its launching clock is low, so a shifted bit is held for half a scan period across the skew between the domains' trees"
+
+# Hand-off views
+# The small text views are committed under views/ (make commit-views copies
+# them from the routed build); each must equal the one just built.
+[[rebuilt]]
+committed = "views/b2c_top/b2c_top.lef"
+built = "build/b2c_top/views/b2c_top.lef"
+[[rebuilt]]
+committed = "views/b2c_top/b2c_top_ss.lib"
+built = "build/b2c_top/views/b2c_top_ss.lib"
+[[rebuilt]]
+committed = "views/b2c_top/b2c_top_tt.lib"
+built = "build/b2c_top/views/b2c_top_tt.lib"
+[[rebuilt]]
+committed = "views/b2c_top/b2c_top_ff.lib"
+built = "build/b2c_top/views/b2c_top_ff.lib"
+[[rebuilt]]
+committed = "views/b2c_top/b2c_top.func.sdc"
+built = "build/b2c_top/views/b2c_top.func.sdc"
+[[rebuilt]]
+committed = "views/b2c_top/b2c_top.shift.sdc"
+built = "build/b2c_top/views/b2c_top.shift.sdc"
+[[rebuilt]]
+committed = "views/b2c_top/b2c_top.pins"
+built = "build/b2c_top/views/b2c_top.pins"
