@@ -128,3 +128,23 @@ After the ECO
    a functional one.
 5. A run record in ``runs/``: the cause, the edit, the slack before and after
    from ``eco_before.txt`` and ``eco_summary.txt``, and what was not rerun.
+
+On the release
+--------------
+
+The ECO stage was last used for a failure that a report called for on run
+R7: sign-off S12 failed ``electrical`` on six pins of ``scan_en``'s buffer
+tree, and the stage now swaps the delay cells in the trees of the inputs that
+every mode holds constant for BUFx2 (456 cells at the top). That change went
+through the steps above: ``make eco-top``, the partial sign-off S13 on the
+changed layout R8, and then the whole sign-off of both levels (S14 and S15,
+``runs/release.rst``), which rebuilt the top from an empty build folder and
+reproduced R8's routed database byte for byte as run R9.
+
+The sign-off of the release layouts calls for no further change: every check
+of S14 and S15 passes, and so does every check of our own except the flat
+check's clock insertion at SS, which no ECO can reach because it is set by
+the trunk and tree structure (``signoff/pending``). No ECO was therefore made
+on the release layouts. The 44,406 hold buffers at the top that no mode needs
+(``runs/cell_counts.rst``) are a candidate for a later power ECO, which would
+remove them and repair hold again, with a whole sign-off of the top after it.

@@ -18,7 +18,10 @@ tables with the run beside each. Where a report gives no figure, the table
 says it was not measured.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
-into the top's views folder:
+into the top's views folder. The LEF, the Liberty, the SDC and the pin order
+of the release are also committed under ``views/b2c_top/`` (and the slice's
+under ``views/b2c_slice/``); sign-off's ``rebuilt`` check holds them equal to
+the ones each run builds. GDS, netlist and SPEF are built, not committed.
 
 ==========================  =======================================================
 File                        Content
@@ -26,12 +29,17 @@ File                        Content
 ``b2c_top.gds``             layout, with the slices merged in
 ``b2c_top.lef``             abstract: outline, pins, supply straps, blockages
 ``b2c_top.v``               netlist without fill, decap and tap cells
-``b2c_top.spef``            extracted wires
+``b2c_top.spef``            extracted wires, for every corner (below)
 ``b2c_top.func.sdc``        constraints of the functional mode
 ``b2c_top.shift.sdc``       constraints of the shift mode
 ``b2c_top_{ss,tt,ff}.lib``  timing models at the three corners, both modes joined
 ``b2c_top.pins``            pin order by edge, with layers and positions
 ==========================  =======================================================
+
+The kit's extraction rules have one RC corner, so one SPEF serves SS, TT and
+FF: sign-off's own extraction of the top at its three corners wrote three
+byte-equal files (run S12, compared with ``cmp``). The slice's views folder
+holds the same set for the slice.
 
 Outline and orientation
 -----------------------
@@ -56,42 +64,43 @@ its layer and the position of its centre in um, measured in R0 from the west
 end of the north and south edges and from the south end of the west edge.
 ``make pin-order`` holds that file to the port tables of the *Interface
 specification* and to the lane order and centred clock pins of the
-*Beamspace-to-CPRI converter: specification and plan*. Regenerate both files from
-the release layout and place against the file, not against this table,
-which summarizes R6. The pin files written from R6 match those of R5 pin for
-pin, at both levels.
+*Beamspace-to-CPRI converter: specification and plan*. The pin files of the
+release layout R9 are committed as ``views/b2c_top/b2c_top.pins`` and
+``views/b2c_slice/b2c_slice.pins``: place against the file, not against this
+table, which summarizes it. R9's pin files match those of R5, R6 and R7 pin
+for pin, at both levels.
 
 =======  ========================================  =====  ===========================  =====
 Edge     Pins                                      Layer  Position along the edge, um  Run
 =======  ========================================  =====  ===========================  =====
-south    lane 0 (``lane_clk0``, ``lane0_*``)       M5     24.780 to 31.788             R6
-south    lane 1                                    M5     124.716 to 131.724           R6
-south    lane 2                                    M5     235.500 to 242.508           R6
-south    lane 3                                    M5     335.532 to 342.540           R6
-south    ``core_clk``                              M5     437.100                      R6
-south    lane 4                                    M5     446.316 to 453.324           R6
-south    lane 5                                    M5     546.252 to 553.260           R6
-south    lane 6                                    M5     657.036 to 664.044           R6
-south    lane 7                                    M5     757.068 to 764.076           R6
-north    ``cpri0_iq``, ``cpri0_valid``             M5     119.436 to 122.508           R6
-north    CPRI output 1                             M5     219.372 to 222.444           R6
-north    CPRI output 2                             M5     330.156 to 333.228           R6
-north    CPRI output 3                             M5     430.188 to 433.260           R6
-north    ``cpri_rst_n``, ``cpri_clk``              M5     438.636, 442.476             R6
-north    CPRI output 4                             M5     540.972 to 544.044           R6
-north    CPRI output 5                             M5     640.908 to 643.980           R6
-north    CPRI output 6                             M5     751.692 to 754.764           R6
-north    CPRI output 7                             M5     851.724 to 854.796           R6
-west     ``scan_in``, ``scan_out``, chains 0 to    M4     2.892 to 5.868, 545.868 to   R6
+south    lane 0 (``lane_clk0``, ``lane0_*``)       M5     24.780 to 31.788             R9
+south    lane 1                                    M5     124.716 to 131.724           R9
+south    lane 2                                    M5     235.500 to 242.508           R9
+south    lane 3                                    M5     335.532 to 342.540           R9
+south    ``core_clk``                              M5     437.100                      R9
+south    lane 4                                    M5     446.316 to 453.324           R9
+south    lane 5                                    M5     546.252 to 553.260           R9
+south    lane 6                                    M5     657.036 to 664.044           R9
+south    lane 7                                    M5     757.068 to 764.076           R9
+north    ``cpri0_iq``, ``cpri0_valid``             M5     119.436 to 122.508           R9
+north    CPRI output 1                             M5     219.372 to 222.444           R9
+north    CPRI output 2                             M5     330.156 to 333.228           R9
+north    CPRI output 3                             M5     430.188 to 433.260           R9
+north    ``cpri_rst_n``, ``cpri_clk``              M5     438.636, 442.476             R9
+north    CPRI output 4                             M5     540.972 to 544.044           R9
+north    CPRI output 5                             M5     640.908 to 643.980           R9
+north    CPRI output 6                             M5     751.692 to 754.764           R9
+north    CPRI output 7                             M5     851.724 to 854.796           R9
+west     ``scan_in``, ``scan_out``, chains 0 to    M4     2.892 to 5.868, 545.868 to   R9
          31                                               548.844
-west     ``scan_out[35:32]``, ``scan_en``,         M4     273.132 to 297.036           R6
+west     ``scan_out[35:32]``, ``scan_en``,         M4     273.132 to 297.036           R9
          ``test_mode``, ``ring_clk``,
          ``scan_clk``
-west     ``slot_strobe``, ``ring_in_*``,           M4     318.252 to 321.036           R6
+west     ``slot_strobe``, ``ring_in_*``,           M4     318.252 to 321.036           R9
          ``ring_rst_n``
-west     ``core_rst_n``                            M4     335.052                      R6
-west     ``ring_out_*``                            M4     545.004 to 545.772           R6
-west     ``scan_in[35:32]``                        M4     0.780, 549.996 to 550.476    R6
+west     ``core_rst_n``                            M4     335.052                      R9
+west     ``ring_out_*``                            M4     545.004 to 545.772           R9
+west     ``scan_in[35:32]``                        M4     0.780, 549.996 to 550.476    R9
 =======  ========================================  =====  ===========================  =====
 
 The east edge has no pins. A lane's 74 pins and a CPRI output's 33 stand
@@ -120,9 +129,9 @@ across the die. The M7 straps are the block's supply pins:
 =====  ========  ========  ==========  ==============================================  =====
 Layer  Width um  Pitch um  Direction   Straps                                          Run
 =====  ========  ========  ==========  ==============================================  =====
-M5     0.12      5.4       vertical    VDD and VSS pairs of the top's core grid        R6
-M6     0.288     5.4       horizontal  VDD and VSS pairs of the top's core grid        R6
-M7     0.544     10.8      vertical    81 VDD and 81 VSS, from y = 2.151 to 549.189    R6
+M5     0.12      5.4       vertical    VDD and VSS pairs of the top's core grid        R9
+M6     0.288     5.4       horizontal  VDD and VSS pairs of the top's core grid        R9
+M7     0.544     10.8      vertical    81 VDD and 81 VSS, from y = 2.151 to 549.189    R9
 =====  ========  ========  ==========  ==============================================  =====
 
 In R0 the VDD straps are centred at x = 3.832 + 10.8 k um and the VSS straps
@@ -166,9 +175,9 @@ clocks are asynchronous to each other.
 
 .. image:: clock_trunk_top.png
    :width: 600
-   :alt: the core_clk trunk of run R7 from the south pin to the eight slice pins
+   :alt: the core_clk trunk of run R9 from the south pin to the eight slice pins
 
-The picture shows the ``core_clk`` trunk of run R7 (``make
+The picture shows the ``core_clk`` trunk of run R9 (``make
 doc/clock_trunk_top.png``): from the pin up to the middle of the die, where
 the top's root mux takes its branch, then an H-tree of repeaters to the clock
 pins on the inner edges of the eight slices.
@@ -194,12 +203,12 @@ Insertion from the pin, read from the ``min_clock_tree_path`` and
 ===================================  ==========  ==========  ==========  =====
 Clock                                SS          TT          FF          Run
 ===================================  ==========  ==========  ==========  =====
-``core_clk``                         553 to 722  418 to 555  341 to 461  R6
-``cpri_clk``                         516 to 641  413 to 509  346 to 432  R6
-``lane_clk0``, 2, 4, 6 (south row)   226 to 275  167 to 202  134 to 165  R6
-``lane_clk1``, 3, 5, 7 (north row)   400 to 467  313 to 363  263 to 306  R6
-``ring_clk``                         475 to 552  368 to 423  306 to 351  R6
-``scan_clk`` (shift mode)            783 to 961  594 to 724  486 to 595  R6
+``core_clk``                         550 to 722  417 to 554  340 to 460  R9
+``cpri_clk``                         519 to 651  416 to 520  346 to 443  R9
+``lane_clk0``, 2, 4, 6 (south row)   226 to 275  167 to 203  134 to 165  R9
+``lane_clk1``, 3, 5, 7 (north row)   401 to 468  313 to 364  263 to 307  R9
+``ring_clk``                         476 to 550  369 to 421  307 to 349  R9
+``scan_clk`` (shift mode)            782 to 966  596 to 729  488 to 595  R9
 ===================================  ==========  ==========  ==========  =====
 
 Each corner's view joins two models, each written from one mode's
@@ -310,11 +319,11 @@ section Resets, which also gives what each reset alone clears).
 ==================  ==================  =========  =================================
 Reset               Domain              Minimum    Pin
 ==================  ==================  =========  =================================
-``core_rst_n``      core, top and all   100 ns     west, 335.052 um (R6)
+``core_rst_n``      core, top and all   100 ns     west, 335.052 um (R9)
                     slices
-``cpri_rst_n``      CPRI                100 ns     north, 438.636 um (R6)
-``ring_rst_n``      ring                100 ns     west, 321.036 um (R6)
-``laneN_rst_n``     lane N only         100 ns     south, among lane N's pins (R6)
+``cpri_rst_n``      CPRI                100 ns     north, 438.636 um (R9)
+``ring_rst_n``      ring                100 ns     west, 321.036 um (R9)
+``laneN_rst_n``     lane N only         100 ns     south, among lane N's pins (R9)
 ==================  ==================  =========  =================================
 
 The domain resets are synchronized once in the top and reach every slice

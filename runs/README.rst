@@ -32,6 +32,8 @@ R6   62a9f26  slice  ECO         +15.9     0         +10.8  --        0     61.1
 R6   62a9f26  top    ECO         +55.4     0         +14.3  --        0     55% util      ``shift_views.rst``
 R7   175f43a  top    ECO         +71.9     0         +10.5  --        0     55% util      ``closure_signoff.rst``
 R8   fee38e0  top    ECO         +72.5     0         +10.5  --        0     55% util      ``closure_signoff.rst``
+R9   0f50a78  slice  ECO         +15.9     0         +10.8  --        0     61% util      ``release.rst``
+R9   0f50a78  top    ECO         +72.5     0         +10.5  --        0     55% util      ``release.rst``
 ===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and

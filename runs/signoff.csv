@@ -14,16 +14,16 @@ b2c_slice,synth_cells,49309
 b2c_slice,timed_endpoints,52184
 b2c_slice,wire_length_um,411995
 b2c_top,bench_vector_cycles,8
-b2c_top,cell_area_um2,21082.5
+b2c_top,cell_area_um2,21089.1
 b2c_top,core_area_um2,478769
 b2c_top,die_area_um2,484932
 b2c_top,excepted_endpoints,442
 b2c_top,exceptions,27
-b2c_top,hold_slack_ns,0.009801
+b2c_top,hold_slack_ns,0.009811
 b2c_top,max_delays_ns,22.5699
 b2c_top,period_ns,0.94118
-b2c_top,power_mw,408.089
-b2c_top,setup_slack_ns,0.079673
+b2c_top,power_mw,408.088
+b2c_top,setup_slack_ns,0.080033
 b2c_top,synth_cells,37514
 b2c_top,timed_endpoints,89076
-b2c_top,wire_length_um,2.95135e+06
+b2c_top,wire_length_um,2.95138e+06
