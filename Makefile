@@ -304,9 +304,13 @@ signoff:
 	$(MAKE) slvt-share-bad utilization-bad idle-power-bad pin-order-bad
 
 # Release
-# The whole sign-off under the release bars, which fail any open item.
+# The whole sign-off of both levels under the release bars, which fail any
+# open item and compare the figures with runs/signoff.csv, so it follows a
+# make signoff that recorded them. Each level reports to a folder of its own,
+# so that the top's levels check still reads the recorded slice run.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
+	$(SIGNOFF) run signoff/b2c_slice.toml --release --out $(BUILD)/signoff/b2c_slice.release
+	$(SIGNOFF) run signoff/b2c_top.toml --release --out $(BUILD)/signoff/b2c_top.release
 
 # Committed hand-off views
 # The small text views of both levels (abstract LEF, Liberty at each corner,

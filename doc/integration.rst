@@ -8,14 +8,10 @@ outputs, clocks, resets, configuration ring and scan ports. Nothing passes
 between the copies. These notes tell the gateway's team what the block needs
 around it and what it was signed off with.
 
-The figures come from layout run R6, in which both levels were built from
-commit 844e9c4 in an empty build folder (its layout scripts are those of
-commit 62a9f26, where the run records first name R6), and from its sign-off
-runs S9 (slice) and S12 (top). S12 signed off the top's layout of run R7,
-which differs from R6 only in the clock pins of ``slot_strobe``'s six first
-registers, and it names that run. The release run will replace them all, so they are kept in
-tables with the run beside each. Where a report gives no figure, the table
-says it was not measured.
+The figures come from release layout run R9, in which ``make signoff``
+built both levels from commit 0f50a78 in an empty build folder, and from its
+sign-off runs S14 (slice) and S15 (top), both SIGNOFF PASS
+(``runs/release.rst``). Each table names the run beside its figures.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
 into the top's views folder. The LEF, the Liberty, the SDC and the pin order
@@ -149,20 +145,21 @@ supplies at their own pins:
 =====  ======  ================  =====  =====
 Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
-top    VDD     0.794% (5.56 mV)  2%     S12
-top    VSS     0.774% (5.42 mV)  2%     S12
-slice  VDD     0.433% (3.03 mV)  1%     S9
-slice  VSS     0.389% (2.73 mV)  1%     S9
+top    VDD     0.794% (5.55 mV)  2%     S15
+top    VSS     0.774% (5.42 mV)  2%     S15
+slice  VDD     0.433% (3.03 mV)  1%     S14
+slice  VSS     0.389% (2.73 mV)  1%     S14
 =====  ======  ================  =====  =====
 
 Added at their worst points, the two levels use 1.23% of the converter's 3%
-(S9 and S12). The gateway's own grid, from its supply to the M7 straps, is
+(S14 and S15). The gateway's own grid, from its supply to the M7 straps, is
 outside these figures. The specification sets no share for it, so the
 gateway's team sets that budget, and it can count on the block staying within
 3% inside. Dynamic drop and electromigration were not measured.
 
-The block used 408.1 mW at TT on the workload run (S12, layout R7), 390.0 mW
-of it reported as macro power (SRAMs and slices).
+The block used 408.1 mW at TT on the workload run (S15), 390.0 mW of it
+reported as macro power: the eight slices at 14.03 mW each (S14) and the
+SRAMs' stated power. The top's own cells drew 18.1 mW (``runs/release.rst``).
 
 Clocks
 ------
@@ -226,10 +223,10 @@ registers, which sign-off measured as:
 =============  ========  ========  ========  ======  =====
 Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 =============  ========  ========  ========  ======  =====
-``core_clk``   0.629     0.479     0.393     func    S12
+``core_clk``   0.629     0.479     0.393     func    S15
 ``cpri_clk``   0.580     0.444     0.365     func    S12
-``ring_clk``   0.519     0.399     0.330     func    S12
-``scan_clk``   0.866     0.657     0.539     shift   S12
+``ring_clk``   0.519     0.399     0.330     func    S15
+``scan_clk``   0.866     0.657     0.539     shift   S15
 =============  ========  ========  ========  ======  =====
 
 
@@ -269,11 +266,11 @@ The tightest ports in sign-off:
 ================================================  =========  ======  =====
 Path                                              Slack      Corner  Run
 ================================================  =========  ======  =====
-``slot_strobe`` to the slot timer (setup)         +79.7 ps   SS      S12
-``cpri4_iq[19]`` output (setup)                   +250.1 ps  SS      S12
-``cpri7_iq[9]`` output (hold)                     +173.3 ps  FF      S12
-``scan_out[4]`` output, shift (hold)              +131.7 ps  FF      S12
-``scan_in[19]`` to slice 4, shift (setup)         +0.74 ns   SS      S12
+``slot_strobe`` to the slot timer (setup)         +80.0 ps   SS      S15
+``cpri4_iq[19]`` output (setup)                   +248.9 ps  SS      S15
+``cpri7_iq[9]`` output (hold)                     +173.2 ps  FF      S15
+``scan_out[4]`` output, shift (hold)              +131.2 ps  FF      S15
+``scan_in[19]`` to slice 4, shift (setup)         +0.74 ns   SS      S15
 ================================================  =========  ======  =====
 
 
@@ -285,7 +282,7 @@ selects ``scan_clk`` (200 MHz) and every clock gate is open. The tester holds
 the resets inactive and the functional clock pins low. There are 36 chains,
 each from ``scan_in[i]`` to ``scan_out[i]``. Chains 4N to 4N+3 pass through
 slice N, and chains 32 to 35 are the top's own. The kit's scan flop has
-only an inverted output, so the data invert at every flop, and in R6 the
+only an inverted output, so the data invert at every flop, and in R9 the
 chains with an odd number of flops come out inverted. A lockup latch stands
 where a chain changes clock domain. It holds the bit for half a cycle and
 adds no shift.
@@ -293,16 +290,16 @@ adds no shift.
 ================  ======  ==============  ========  ===========================
 Chains            Flops   Lockup latches  Polarity  Run
 ================  ======  ==============  ========  ===========================
-4N (in slice N)   3,197   1               inverted  ``make scan-sim-top``, R6
-4N+1, 4N+2        3,198   0               true      ``make scan-sim-top``, R6
-4N+3              3,198   2               true      ``make scan-sim-top``, R6
-32                3,673   0               inverted  ``make scan-sim-top``, R6
-33, 34            3,674   0               true      ``make scan-sim-top``, R6
-35                3,674   2               true      ``make scan-sim-top``, R6
+4N (in slice N)   3,197   1               inverted  ``make scan-sim-top``, R9
+4N+1, 4N+2        3,198   0               true      ``make scan-sim-top``, R9
+4N+3              3,198   2               true      ``make scan-sim-top``, R9
+32                3,673   0               inverted  ``make scan-sim-top``, R9
+33, 34            3,674   0               true      ``make scan-sim-top``, R9
+35                3,674   2               true      ``make scan-sim-top``, R9
 ================  ======  ==============  ========  ===========================
 
 The chains hold 117,023 scan flops in all, and ``make scan-sim-top`` shifted a
-pattern through each of them on the placed netlists of R6 at zero delay. The
+pattern through each of them on the placed netlists of R9 at zero delay. The
 slices' lockup latches come from ``make scan-sim-slice`` on the same
 netlists. Chain lengths, latches and polarities are those of R5. A
 load of the longest chain takes 3,674 shifts, 18.4 us at 200 MHz. Capture,
@@ -380,7 +377,7 @@ core reset just before the strobe of its own pattern slot 0 or program the
 masks rotated to match. In a downlink symbol nothing is released, no rows are
 sent and no transform runs, and the CPRI outputs carry zeros for that symbol.
 Idle standard-cell power was 9.8% of full load (3.81 against 38.70 mW at TT,
-``make idle-power``, R6). The specification does not say when a write to the
+``make idle-power``, R9). The specification does not say when a write to the
 mask takes effect within a running pattern, so changing the pattern in
 service is not covered here.
 
@@ -428,26 +425,23 @@ insertion at the slow corner:
 ======================================  ========  ============  ==================================
 Item                                    Limit     Measured, SS  Run
 ======================================  ========  ============  ==================================
-core_clk insertion, port to register    595 ps    736.5 ps      ``make flat-timing``, R6 (62a9f26)
-cpri_clk insertion, port to register    595 ps    649.7 ps      ``make flat-timing``, R6 (62a9f26)
+core_clk insertion, port to register    595 ps    734.5 ps      ``make flat-timing``, R9 (0f50a78)
+cpri_clk insertion, port to register    595 ps    659.0 ps      ``make flat-timing``, R9 (0f50a78)
 ======================================  ========  ============  ==================================
 
 Every other clock target of the flat check, the Gray buses, and setup and hold
-in both modes pass at SS, TT and FF in R6, and the fast corner meets the
-insertion limits too. Four trunks have been tried (*Shift mode across the
-hierarchy*, section The fourth clock attempt). At SS in R6 the trunk reaches
-the slice pins about 375 ps after the port, the slices add 331 ps (core) and
-254 ps (CPRI) inside, and the top's own registers sit 642 to 737 ps from the
-port.
+in both modes pass at SS, TT and FF in R9, and the typical and fast corners
+meet the insertion limits too. Four trunks have been tried (*Shift mode
+across the hierarchy*, section The fourth clock attempt). At SS the trunk
+reaches the slice pins about 375 ps after the port, the slices add 331 ps
+(core) and 254 ps (CPRI) inside, and the top's own registers sit 638 to 735
+ps from the port. The gateway should take the block's clock arrival from the
+Liberty view, whose arcs hold these delays.
 
-The slice is signed off (S9 on R6, S11 on R7, the same layout). The top is
-not. Its whole run S12 on R7 passed every check but ``electrical``: six pins
-of one branch of ``scan_en``'s buffer tree reached 352 ps of slew at SS
-against 320 ps. Run R8 mends that branch, and a partial sign-off of R8 passes
-the electrical, slack and clock checks, but no whole run of R8 has been made
-(``runs/closure_signoff.rst``).
+Both levels pass the sign-off command (S14 and S15), but the design is not
+signed off as a whole while this item is open.
 
 The following were not checked: antenna rules, which the kit does not have
-(S9, S12), and SRAM timing beyond a typical view, which sign-off marks as
+(S14, S15), and SRAM timing beyond a typical view, which sign-off marks as
 estimates. The kit's SRAMs are abstract views without layout, so their cells
 in the GDS are empty and the GDS cannot go to a foundry as it is.

@@ -72,3 +72,8 @@ R6, 31 such chains of the top (110 buffers) were removed in a scratch session:
 their endpoints' worst hold slack went from +47.2 to +4.6 ps at FF and stayed
 positive in every scene. Taking these buffers out would save area and power
 but needs an ECO of its own with a fresh hold repair; it is not done.
+
+``make cell-counts`` on the release layout R9 (inside ``make signoff`` on
+commit 0f50a78) gives the same counts at both levels, except the top's fill
+and decap cells, 720,516 against R7's 720,604, which moved with R8's swap of
+delay cells for buffers in the trees of the case-held inputs.

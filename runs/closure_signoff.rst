@@ -107,3 +107,7 @@ the pin orders of both levels, and every broken case failing as it must.
 ``make flat-timing`` on R7 fails only at core_clk and cpri_clk insertion at SS
 (734.5 and 659.0 ps against 595), which ``signoff/pending`` lists.
 
+
+The whole sign-off of R8's flow came next, from an empty build folder on
+commit 0f50a78: layout R9 repeated R8 exactly, and both levels passed (S14
+and S15, ``runs/release.rst``).
