@@ -307,7 +307,7 @@ signoff:
 # The whole sign-off of both levels under the release bars, which fail any
 # open item and compare the figures with runs/signoff.csv, so it follows a
 # make signoff that recorded them. Each level reports to a folder of its own,
-# so that the top's levels check still reads the recorded slice run.
+# beside the recorded runs, and the top's levels check reads the slice's.
 release:
 	$(SIGNOFF) run signoff/b2c_slice.toml --release --out $(BUILD)/signoff/b2c_slice.release
 	$(SIGNOFF) run signoff/b2c_top.toml --release --out $(BUILD)/signoff/b2c_top.release

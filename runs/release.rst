@@ -67,3 +67,38 @@ on R5 lacked the slices: that run's ``levels`` check did not find the
 slice's report, and 295.2 + 8 x 14.03 = 407.4 mW. The first whole sign-off
 of the top (commit 32fa598, ``runs/first_signoff.rst``) had recorded 407.4
 mW, which agrees.
+
+Release runs (S16 and S17)
+--------------------------
+
+The release bars need the record of an earlier run, so ``--release`` runs
+without ``--record`` (with both, the command stops: "CI and releases compare
+figures with the record; write it in a run of your own"). Both ran on commit
+690e09c, which holds S14's and S15's record, in the same build folder, each
+reporting to a folder of its own beside the recorded runs. The top's
+``levels`` check read the slice's release run, S16.
+
+S16, the slice, 1,616 s::
+
+    PASS  rebuilt      7 of 7 items passed, 9 s
+    PASS  mutants      2 of 2 items passed, 1348 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS b2c_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+S17, the top, 7,291 s::
+
+    PASS  rebuilt      7 of 7 items passed, 5 s
+    PASS  slack        45 of 45 items passed, 2257 s
+    PASS  drc          3 of 3 items passed, 3789 s
+    PASS  lvs          7 of 7 items passed, 5268 s
+    PASS  routing      5 of 5 items passed, 7280 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS b2c_top: 31 passed; not applicable: frozen, antenna, faults
+
+At a release, coverage and mutants count the design's own bench alone. For
+the slice that is 99.6% of lines, 98.5% of branches, 96.7% (29 of 30) and
+75% (15 of 20) of mutants, and for the top 99.2%, 97.5%, 86.7% (26 of 30) and
+80% (16 of 20). Every recorded figure equals its record at both levels. The
+top's run took 20 minutes longer than S15 because the continuous-integration
+runs of 690e09c and dc6382c shared the machine with it.
