@@ -100,5 +100,5 @@ At a release, coverage and mutants count the design's own bench alone. For
 the slice that is 99.6% of lines, 98.5% of branches, 96.7% (29 of 30) and
 75% (15 of 20) of mutants, and for the top 99.2%, 97.5%, 86.7% (26 of 30) and
 80% (16 of 20). Every recorded figure equals its record at both levels. The
-top's run took 20 minutes longer than S15 because the continuous-integration
+top's run took about 9 minutes longer than S15 (7,291 against 6,731 s) because the continuous-integration
 runs of 690e09c and dc6382c ran on the machine at the same time.
