@@ -87,7 +87,7 @@ endef
 
 FLOW_COMMON := flow/platform.tcl
 FLOOR_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) \
-    $(addprefix flow/$(1)/,settings.tcl floorplan.tcl macros.tcl pins.tcl)
+    $(addprefix flow/$(1)/,settings.tcl floorplan.tcl macros.tcl pins.tcl) $(wildcard flow/$(1)/pins_released.txt)
 GRID_SCRIPTS = flow/grid.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/grid.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl
 

@@ -22,6 +22,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/cts_settings.tcl
 
+source flow/clock_arrival.tcl
+
 # Clock trunks built by hand, where the level has them
 set trunk_ports {}
 if {[file exists flow/$::env(LEVEL)/clock_trunks.tcl]} {
@@ -139,6 +141,50 @@ if {$rebuild_shift_trees} {
 set_mode func
 estimate_parasitics -placement
 
+# Chains below the root muxes
+# The builder drives a root mux's net through a root buffer beside the mux and
+# a second buffer at the far end of the wire, even where that second buffer
+# drives only the clock gate and a register or two. Where a mux drives one
+# builder's buffer that drives one more, the second goes and the first drives
+# its loads: one level less for every register of the domain.
+if {$collapse_root_chains} {
+    set collapsed 0
+    foreach feed $direct_feeds {
+        set mux_inst [[lindex [lindex $feed 1] 0] getInst]
+        set net [[$mux_inst findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set first [[lindex $loads 0] getInst]
+        if {![string match clkbuf* [$first getName]]} {
+            continue
+        }
+        set first_net [[$first findITerm Y] getNet]
+        set next [lmap iterm [$first_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $next] != 1} {
+            continue
+        }
+        set second [[lindex $next 0] getInst]
+        if {![string match clkbuf* [$second getName]] || ![string match BUF* [[$second getMaster] getName]]} {
+            continue
+        }
+        set second_net [[$second findITerm Y] getNet]
+        set moved [lmap iterm [$second_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $moved {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $second_net
+        foreach iterm $moved {
+            $iterm connect $first_net
+        }
+        incr collapsed
+    }
+    puts "clock roots: $collapsed second buffers below root muxes taken out"
+    estimate_parasitics -placement
+}
+
 # Each pin gets one clock buffer beside its mux, since no port may meet logic
 # directly.
 foreach feed $direct_feeds {
@@ -170,31 +216,6 @@ if {[llength $trunk_ports]} {
 # nearest its input registers' mean arrival less the lead. It never goes above
 # the first gate or mux, which the SRAM needs. A leaf buffer left with no load
 # is removed.
-# The functional mode's arrival of the rising clock edge at a pin: the late
-# one at the slow corner, or the early one at the fast corner. A pin's arrival
-# property gives the extreme over every scene, which at the top is the shift
-# mode's: scan_clk reached the top's registers 1.2 ns after core_clk did.
-proc clock_arrival {pin side} {
-    set scene [expr {$side eq "max" ? "func_slow" : "func_fast"}]
-    sta::redirect_string_begin
-    report_arrival -scene $scene -digits 3 $pin
-    set text [sta::redirect_string_end]
-    foreach line [split $text \n] {
-        if {[regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} [string trim $line] -> early late]} {
-            return [expr {$side eq "max" ? $late : $early}]
-        }
-    }
-    error "no rising clock arrival at [get_full_name $pin] in $scene"
-}
-
-proc mean_arrival {pins side} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [clock_arrival $pin $side]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
 proc input_register_clocks {name} {
     set clocks {}
     foreach pin [get_fanin -to [get_pins $name/*_in*] -startpoints_only -flat] {
@@ -213,18 +234,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+set sram_clock_count 0
 foreach inst $srams {
     set name [$inst getName]
     set input_clocks [input_register_clocks $name]
     if {![llength $input_clocks]} {
         error "SRAM $name has no input registers"
     }
-    set target [expr {[mean_arrival $input_clocks max] - $sram_clock_lead}]
+    set registers [mean_arrival $input_clocks max]
+    set target [expr {$registers - $sram_clock_lead}]
     set sram_pin [$inst findITerm clk]
     set leaf_net [$sram_pin getNet]
+    # The nets up the branch, the leaf's first, with their drivers' arrivals
+    set candidates {}
     set net $leaf_net
-    set best_net $net
-    set best_gap 1e9
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || $driver eq ""} {
@@ -232,23 +255,69 @@ foreach inst $srams {
         }
         set driver_inst [$driver getInst]
         set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
-        set gap [expr {abs([clock_arrival $driver_pin max] - $target)}]
-        if {$gap < $best_gap} {
-            set best_net $net
-            set best_gap $gap
-        }
+        lappend candidates [list $net [clock_arrival $driver_pin max]]
         if {![string match BUF* [[$driver_inst getMaster] getName]]} {
             break
         }
         set net [[$driver_inst findITerm A] getNet]
     }
-    if {$best_net ne $leaf_net} {
-        $sram_pin disconnect
-        $sram_pin connect $best_net
-        if {[llength [$leaf_net getITerms]] == 1} {
-            odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
-            odb::dbNet_destroy $leaf_net
+    if {$sram_clock_buffer eq ""} {
+        set best_net $leaf_net
+        set best_gap 1e9
+        foreach candidate $candidates {
+            lassign $candidate net arrival
+            set gap [expr {abs($arrival - $target)}]
+            if {$gap < $best_gap} {
+                set best_net $net
+                set best_gap $gap
+            }
         }
+        if {$best_net ne $leaf_net} {
+            $sram_pin disconnect
+            $sram_pin connect $best_net
+        }
+    } else {
+        # The SRAM's own buffer beside the driver of the net that it moves
+        # to, which then carries one buffer input and a short wire, not the
+        # SRAM's pin and the wire to it: at the SRAM's side the wire loaded
+        # the tree's upper nets (trial at the tree stage). The first net up
+        # the branch that the estimate puts early enough is tried, and the
+        # buffer goes one net further up while the measured lead falls short
+        # by more than 15 ps.
+        set master [[ord::get_db] findMaster $sram_clock_buffer]
+        set buffer [odb::dbInst_create $block $master sram_clock_[incr sram_clock_count]]
+        $buffer setPlacementStatus PLACED
+        set own [odb::dbNet_create $block sram_clock_${sram_clock_count}_net]
+        $own setSigType CLOCK
+        $sram_pin disconnect
+        [$buffer findITerm Y] connect $own
+        $sram_pin connect $own
+        set index 0
+        for {set i 0} {$i < [llength $candidates]} {incr i} {
+            set index $i
+            if {[lindex $candidates $i 1] + $sram_clock_buffer_delay <= $target} {
+                break
+            }
+        }
+        set input [$buffer findITerm A]
+        while {1} {
+            set net [lindex $candidates $index 0]
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            $buffer setLocation $x $y
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set lead [expr {$registers - [clock_arrival [get_pins $name/clk] max]}]
+            if {$lead >= $sram_clock_lead - 15.0 || $index == [llength $candidates] - 1} {
+                break
+            }
+            incr index
+        }
+        set best_net [lindex $candidates $index 0]
+    }
+    if {$best_net ne $leaf_net && [llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
+        odb::dbNet_destroy $leaf_net
     }
 }
 estimate_parasitics -placement

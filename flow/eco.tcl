@@ -105,6 +105,17 @@ while {$found} {
 }
 puts "eco: $removed buffers without a load removed"
 
+# Clock parts balanced again on the extracted wires
+# At the top each part of the core clock's registers was balanced at the tree
+# stage on estimated wires, which put the parts 40 ps apart once routed (run
+# R10's trials). The padding in front of each part's mux is set again here
+# from the routed arrivals, and the nets around the padding are routed again.
+source flow/clock_arrival.tcl
+if {[file exists flow/$::env(LEVEL)/clock_trunks.tcl] && $routed_balance} {
+    source flow/$::env(LEVEL)/clock_trunks.tcl
+    lappend fed_nets {*}[trunk_routed_balance]
+}
+
 # Cell places before the repair
 set before [dict create]
 foreach inst [$block getInsts] {

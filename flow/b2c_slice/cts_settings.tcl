@@ -14,6 +14,9 @@ set clock_wire_layer M5
 # Its clock pin is taken off the leaves of the CPRI tree and put on an earlier
 # net of its own branch, so that its 50 ps hold needs few buffers.
 set sram_clock_lead 60
+# An SRAM pin that moves up its branch joins its new net directly.
+set sram_clock_buffer {}
+set sram_clock_buffer_delay 0
 
 # Repair after the tree
 # Hold is repaired at both corners with some slack in hand, because the top's
@@ -34,6 +37,14 @@ set filler_cells {
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }
+
+# Root muxes
+# A second builder's buffer below a root mux that drives one goes (1), or
+# stays (0).
+set collapse_root_chains 1
+
+# Clock parts balanced again in the ECO stage (the top's only)
+set routed_balance 0
 
 # Shift mode
 # The trees below the root muxes are built again from scan_clk, which

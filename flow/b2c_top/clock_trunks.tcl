@@ -1,24 +1,27 @@
-# Converter top: clock trunks to the slices, built by hand
+# Converter top: clock trunks to the slices and the top's registers, built by
+# hand
 #
 # core_clk enters at the south centre and cpri_clk at the north centre. Each
-# reaches the eight slices' clock pins through a trunk built here. The top's
-# own registers hang on a branch of the trunk where its first leg ends, at
-# the middle of the slice pins, through the root mux there and the tree that
-# the builder makes below it. The stock builder put the slice pins on the same
-# tree as the top's 14,000 registers and then delayed both to balance the
-# slices' internal latency, which left core_clk 1,007 ps from its port at the
-# slow corner.
+# reaches the eight slices' clock pins through a trunk built here, on a
+# non-default rule of wide, spaced wires on M6 and M7. The root mux of each
+# clock moves to the middle of the slice pins, where the trunk's first leg
+# ends, and takes a branch there. core_clk's root mux is also copied once for
+# each part of the die (see "The top's registers by part" below), and each
+# copy takes a branch from the nearest point of the trunk. The stock builder
+# had put the slice pins on the same tree as the top's 14,000 registers (R3,
+# 1,007 ps from the port at the slow corner), and then, below one mux in the
+# middle, the top's registers 14 levels deep (R9, 734.5 ps).
 #
 # The trunk is an H-tree over the slice pins: the pins are split in halves
 # along their wider spread, each half gets a branch buffer where it leaves,
 # and repeaters stand along each leg at most trunk_hop apart, longer axis
 # first. Equal legs at each level keep the eight pins within a few
-# picoseconds of each other. The two sides are then matched: buffers go in
-# front of whichever is early, the root mux's functional inputs or the trunk
-# below its first leg, until the mean arrival at the slices' registers (the
-# arrival at a slice pin plus the slice's internal latency from its timing
-# view) comes within 10 ps of trunk_slice_delay after the mean arrival at the
-# top's registers.
+# picoseconds of each other. The parts of the top are balanced against each
+# other, and then the two sides are matched: buffers go in front of the
+# slice pins or of the root muxes until the mean arrival at the slices'
+# registers (the arrival at a slice pin plus the slice's internal latency
+# from its timing view) comes from 15 ps before to trunk_slice_late after
+# trunk_slice_delay past the mean arrival at the top's registers.
 #
 # cts.tcl calls trunk_disconnect before the trees, trunk_build after them,
 # and trunk_pad once the SRAMs' clock pins have moved, for each port in
@@ -28,16 +31,29 @@ set trunk_ports {core_clk cpri_clk}
 # Clock inverters (CKINVDCx20, in pairs) in place of these buffers made the
 # trunk 50 ps slower at the slow corner in a trial.
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_hop 150.0
+# A hop of 220 um on the rule gave the slice pins 224.9 ps at the tree stage,
+# against 278.2 ps at 150 um; 300 um gave the same for core_clk.
+set trunk_hop 220.0
+# Non-default rule of the trunk's wires on M6 and M7: the next width that the
+# layers allow (0.160 um, five times the default) at the spacing that the
+# layers ask of a wide wire (um)
+set trunk_rule_width 0.160
+set trunk_rule_spacing 0.072
 set trunk_pad_buffer BUFx4_ASAP7_75t_L
 # Input ports whose first registers are moved near the mean clock arrival,
 # and how far after it they are aimed (ps)
 set trunk_mean_ports {slot_strobe}
 set trunk_port_offset 15.0
-# The slices' registers are aimed this much after the top's (ps). The vector
-# broadcast into the slices missed setup by 23 ps with the two sides level at
-# the tree, and by 7 ps with this aim at 30 ps.
-set trunk_slice_delay 40.0
+# The slices' registers are aimed this much after the top's (ps), and may
+# come from 15 ps before to trunk_slice_late after the aim. With the stock tree
+# of R4b the vector broadcast into the slices missed setup by 23 ps with the
+# two sides level; with the top's registers fed by part it has about 50 ps in
+# hand with them level. The slices are aimed 15 ps early, for the hold of the
+# top's paths into them, which sign-off reads about 60 ps worse than the flow
+# (its extraction gives the trunk's wide wires the default width's
+# resistance, and the slices' clock has more of them than the top's parts).
+set trunk_slice_delay -15.0
+set trunk_slice_late 30.0
 # The slice's view gives its internal latency against the input slew. The
 # trunk's last legs give slews near this value (ps).
 set trunk_pin_slew 40.0
@@ -80,6 +96,9 @@ proc trunk_disconnect {port_name} {
     $mux setPlacementStatus PLACED
     foreach iterm $pins {
         $iterm disconnect
+    }
+    if {$port_name in $::register_clone_ports} {
+        register_clone $port_name $mux $mux_pins
     }
     return [list $pins $mux_pins]
 }
@@ -171,7 +190,19 @@ proc trunk_free_point {x y} {
 }
 
 set trunk_count 0
-set trunk_tree_loads [dict create]
+
+# The trunk's non-default rule, made once
+proc trunk_rule {} {
+    global trunk_rule_width trunk_rule_spacing
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule trunk_rule]
+    if {$rule eq "NULL" || $rule eq ""} {
+        create_ndr -name trunk_rule -width [list M6:M7 $trunk_rule_width] \
+            -spacing [list M6:M7 $trunk_rule_spacing]
+        set rule [$block findNonDefaultRule trunk_rule]
+    }
+    return $rule
+}
 
 # A buffer at a point, driven by a net; returns the net that it drives.
 proc trunk_buffer_at {port_name net x y} {
@@ -188,6 +219,7 @@ proc trunk_buffer_at {port_name net x y} {
     [$inst findITerm A] connect $net
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
+    $out setNonDefaultRule [trunk_rule]
     [$inst findITerm Y] connect $out
     return $out
 }
@@ -300,14 +332,104 @@ proc trunk_build {port_name taken} {
         $iterm connect $mux_net
     }
     trunk_tree $port_name $net $centre $pins
-    set tree_loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne [[$mux_net getFirstOutput] getInst]} {
-            lappend tree_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts "clock trunks: $port_name reaches [llength $pins] slice pins and the root mux, in place of $removed buffers"
+    set mux [[lindex $mux_pins 0] getInst]
+    set muxes [list $mux]
+    if {[dict exists $::register_clones $port_name]} {
+        estimate_parasitics -placement
+        foreach clone [dict get $::register_clones $port_name] {
+            register_tap $port_name $clone
+            lappend muxes [lindex $clone 0]
+            estimate_parasitics -placement
         }
     }
-    dict set ::trunk_tree_loads $port_name $tree_loads
-    puts "clock trunks: $port_name reaches [llength $pins] slice pins and the root mux, in place of $removed buffers"
+    estimate_parasitics -placement
+    dict set ::register_muxes $port_name $muxes
+}
+
+# The latest register below a mux, through buffers and clock gates
+proc register_mux_latest {mux} {
+    set latest -1e9
+    set nets [list [[$mux findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set cell [$master getName]
+                if {[$master getType] eq "BLOCK"} {
+                    continue
+                }
+                if {[string match BUF* $cell] || [string match ICG* $cell]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                } elseif {[$master isSequential]} {
+                    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                    set latest [expr {max($latest, [clock_arrival $pin max])}]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $latest
+}
+
+# Buffers in front of each mux whose registers come early, until the latest
+# register below each is within the window of the latest of all
+proc register_clone_balance {port_name muxes} {
+    global trunk_pad_buffer register_pad_window
+    set latest {}
+    foreach mux $muxes {
+        lappend latest [register_mux_latest $mux]
+    }
+    set target [tcl::mathfunc::max {*}$latest]
+    puts [format "clock trunks: %s's registers below %d muxes at most %s ps" $port_name [llength $muxes] \
+        [join [lmap value $latest {format %.1f $value}] {, }]]
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        set padded 0
+        foreach mux $muxes value $latest {
+            set count [expr {int(($target - $value - $register_pad_window / 2) / 25.0)}]
+            if {$value < -1e8 || $target - $value <= $register_pad_window} {
+                continue
+            }
+            set count [expr {max(1, $count)}]
+            set pins {}
+            foreach iterm [$mux getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net ne "NULL" && [string match trunk_* [$net getName]]} {
+                    lappend pins "[$mux getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            # Beside the mux, so that the trunk's repeater still drives the
+            # leg and the pads drive short wires only
+            lassign [$mux getLocation] x y
+            set at [list [trunk_um $x] [trunk_um $y]]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -load_pins [get_pins $pins] -buffer_cell $trunk_pad_buffer \
+                    -location $at -buffer_name regpad_$port_name -net_name trunk_regpad_$port_name
+            }
+            incr padded $count
+        }
+        if {!$padded} {
+            break
+        }
+        incr added $padded
+        estimate_parasitics -placement
+        set latest {}
+        foreach mux $muxes {
+            lappend latest [register_mux_latest $mux]
+        }
+    }
+    puts [format "clock trunks: %s's muxes padded with %d buffers to %.1f ps: %s" $port_name $added $target \
+        [join [lmap value $latest {format %.1f $value}] {, }]]
 }
 
 # The slice's internal latency at the slow corner, from the max_clock_tree_path
@@ -376,13 +498,16 @@ proc trunk_top_arrival {clock_name} {
 proc trunk_pad {port_name taken} {
     global trunk_pad_buffer trunk_slice_delay
     lassign $taken pins mux_pins
+    # The parts first, once the SRAMs' clock buffers load their trees
+    if {[dict exists $::register_muxes $port_name]} {
+        register_clone_balance $port_name [dict get $::register_muxes $port_name]
+    }
     set internal [trunk_slice_latency $port_name]
     set names {}
     foreach iterm $mux_pins {
         lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set mux_pins [lsort $names]
-    set tree_loads [lsort [dict get $::trunk_tree_loads $port_name]]
     set slices [trunk_slice_arrival $pins $internal]
     set top [trunk_top_arrival $port_name]
     puts [format "clock trunks: %s slices' registers at %.1f ps (%.1f inside), top's at %.1f ps before padding" \
@@ -390,24 +515,95 @@ proc trunk_pad {port_name taken} {
     # Buffers go in front of the side that is early against the aim while
     # the next one brings the two means nearer to it.
     set added 0
-    while {abs($slices - $top - $trunk_slice_delay) > 10.0 && $added < 40} {
-        set loads {}
-        foreach name [expr {$slices - $top > $trunk_slice_delay ? $mux_pins : $tree_loads}] {
-            lappend loads [get_pins $name]
+    # Where the mux has copies, each gets its own buffer.
+    set mux_groups [list $mux_pins]
+    if {[dict exists $::register_muxes $port_name]} {
+        set mux_groups {}
+        foreach mux [dict get $::register_muxes $port_name] {
+            set group {}
+            foreach iterm [$mux getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net ne "NULL" && [string match trunk_* [$net getName]]} {
+                    lappend group "[$mux getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            lappend mux_groups $group
         }
-        insert_buffer -load_pins $loads -buffer_cell $trunk_pad_buffer \
-            -buffer_name trunk_pad_$port_name -net_name trunk_pad_$port_name
+    }
+    # The slices' side gets a buffer in front of each slice pin, behind every
+    # point of the trunk that feeds the top's registers.
+    set pin_groups {}
+    foreach iterm $pins {
+        lappend pin_groups [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    while {![trunk_pad_met [expr {$slices - $top}]] && $added < 40} {
+        set round_buffers {}
+        foreach group [expr {$slices - $top > $trunk_slice_delay ? $mux_groups : $pin_groups}] {
+            set loads {}
+            foreach name $group {
+                lappend loads [get_pins $name]
+            }
+            insert_buffer -load_pins $loads -buffer_cell $trunk_pad_buffer \
+                -buffer_name trunk_pad_$port_name -net_name trunk_pad_$port_name
+            set first [[ord::get_db_block] findITerm [get_full_name [lindex $loads 0]]]
+            lappend round_buffers [[[$first getNet] getFirstOutput] getInst]
+        }
         estimate_parasitics -placement
-        set gap [expr {abs($slices - $top - $trunk_slice_delay)}]
+        set gap [trunk_pad_gap [expr {$slices - $top}]]
         set slices [trunk_slice_arrival $pins $internal]
         set top [trunk_top_arrival $port_name]
-        incr added
-        if {abs($slices - $top - $trunk_slice_delay) >= $gap} {
+        incr added [llength $round_buffers]
+        if {[trunk_pad_gap [expr {$slices - $top}]] >= $gap} {
+            # The last round made it worse: its buffers go again.
+            foreach inst $round_buffers {
+                trunk_unpad $inst
+            }
+            incr added -[llength $round_buffers]
+            estimate_parasitics -placement
+            set slices [trunk_slice_arrival $pins $internal]
+            set top [trunk_top_arrival $port_name]
             break
         }
     }
     puts [format "clock trunks: %s slices' registers at %.1f ps, top's at %.1f ps after %d buffers" \
         $port_name $slices $top $added]
+}
+
+# The slices' mean may come from 15 ps before the aim to trunk_slice_late
+# after it; how far a difference of the means lies outside that window
+proc trunk_pad_gap {difference} {
+    global trunk_slice_delay trunk_slice_late
+    if {$difference < $trunk_slice_delay - 15.0} {
+        return [expr {$trunk_slice_delay - 15.0 - $difference}]
+    }
+    if {$difference > $trunk_slice_delay + $trunk_slice_late} {
+        return [expr {$difference - $trunk_slice_delay - $trunk_slice_late}]
+    }
+    return 0.0
+}
+
+proc trunk_pad_met {difference} {
+    expr {[trunk_pad_gap $difference] == 0.0}
+}
+
+# A padding buffer out again: its loads go back on its input's net.
+proc trunk_unpad {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    foreach iterm $loads {
+        $iterm connect $in
+    }
 }
 
 # Mean arrival at the slices' registers: at the pins, plus the slice's
@@ -479,4 +675,439 @@ proc trunk_finish {} {
         puts [format "clock trunks: %s's first registers aimed at %.1f ps: %d moved up their branches" \
             $port_name $target [llength $moved]]
     }
+}
+
+# The top's registers by part
+# The builder's tree below one root mux in the die's middle spanned the die in
+# up to 14 levels of two branches each. Before the trees, the sinks of the
+# root mux's net (registers, clock gates, SRAMs) are split in halves along the
+# wider spread until each part clocks at most register_clone_size registers,
+# a clock gate counting for the registers behind it. The part nearest the mux
+# keeps it; each other part gets a copy of the mux at its middle with the same
+# select and scan_clk inputs, its functional input open, so that the shift
+# mode's pass builds each part's tree below its mux from scan_clk and balances
+# the parts as it balanced the domains before. After the trunk, each copy's
+# functional input is fed from the trunk's point that reaches it first, and
+# buffers beside the muxes of the early parts bring every part's latest
+# register within register_pad_window of the latest of all.
+set register_clone_ports {core_clk}
+set register_clone_size 2000
+# How fast the trunk's wire is, to pick the nearest point (ps a um)
+set register_tap_rate 0.30
+set register_pad_window 12.0
+set register_clones [dict create]
+set register_muxes [dict create]
+
+# A point inside the core and outside every block, SRAMs included
+proc register_free_point {x y} {
+    set block [ord::get_db_block]
+    lassign [trunk_free_point $x $y] x y
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [trunk_um [$box xMin]]
+        set x1 [trunk_um [$box xMax]]
+        set y0 [trunk_um [$box yMin]]
+        set y1 [trunk_um [$box yMax]]
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            continue
+        }
+        set moves [list [expr {$x - $x0}] [list [expr {$x0 - 1.0}] $y] \
+            [expr {$x1 - $x}] [list [expr {$x1 + 1.0}] $y] \
+            [expr {$y - $y0}] [list $x [expr {$y0 - 1.0}]] \
+            [expr {$y1 - $y}] [list $x [expr {$y1 + 1.0}]]]
+        lassign [lindex [lsort -real -stride 2 -index 0 $moves] 1] x y
+    }
+    return [list $x $y]
+}
+
+# Splits a list of {x y item} in halves along the wider spread until each
+# part has at most size entries and spans at most span um; returns the parts.
+proc register_split {entries size span} {
+    set xs [lsort -real [lmap e $entries {lindex $e 0}]]
+    set ys [lsort -real [lmap e $entries {lindex $e 1}]]
+    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+    # An entry's weight is its fourth element, one if it has none.
+    set total 0
+    foreach e $entries {
+        incr total [expr {[llength $e] > 3 ? [lindex $e 3] : 1}]
+    }
+    if {[llength $entries] <= 1 || ($total <= $size && $dx + $dy <= $span)} {
+        return [list $entries]
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set ordered [lsort -real -index $axis $entries]
+    # Split at the weighted middle
+    set half 0
+    set sum 0
+    foreach e $ordered {
+        incr sum [expr {[llength $e] > 3 ? [lindex $e 3] : 1}]
+        incr half
+        if {2 * $sum >= $total} {
+            break
+        }
+    }
+    set half [expr {min(max($half, 1), [llength $ordered] - 1)}]
+    return [concat [register_split [lrange $ordered 0 [expr {$half - 1}]] $size $span] \
+        [register_split [lrange $ordered $half end] $size $span]]
+}
+
+proc register_centre {entries} {
+    set sx 0.0
+    set sy 0.0
+    foreach e $entries {
+        set sx [expr {$sx + [lindex $e 0]}]
+        set sy [expr {$sy + [lindex $e 1]}]
+    }
+    return [list [expr {$sx / [llength $entries]}] [expr {$sy / [llength $entries]}]]
+}
+
+
+
+
+
+# A copy of the root mux for each part of the die but the one nearest the
+# mux, made before the trees: its functional pins stay open until the trunk
+# is built, so that the shift mode's trees reach it from scan_clk alone.
+proc register_clone {port_name mux mux_pins} {
+    global register_clone_size
+    set block [ord::get_db_block]
+    set root [[$mux findITerm Y] getNet]
+    # Each sink weighs as many registers as it clocks: a clock gate those
+    # behind it, any other sink one.
+    set entries {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set weight 1
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set weight 0
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    foreach load [[$out getNet] getITerms] {
+                        if {[$load isInputSignal]} {
+                            incr weight
+                        }
+                    }
+                }
+            }
+            set weight [expr {max(1, $weight)}]
+        }
+        lappend entries [list {*}[trunk_pin_point $iterm] $iterm $weight]
+    }
+    set parts [register_split $entries $register_clone_size 1e9]
+    set parts [register_keep_srams $parts $root]
+    lassign [$mux getLocation] mx my
+    set mx [trunk_um $mx]
+    set my [trunk_um $my]
+    set nearest 0
+    set best 1e9
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+        if {![llength [lindex $parts $i]]} {
+            continue
+        }
+        lassign [register_centre [lindex $parts $i]] x y
+        set distance [expr {abs($x - $mx) + abs($y - $my)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $i
+        }
+    }
+    set functional {}
+    foreach iterm $mux_pins {
+        lappend functional [[$iterm getMTerm] getName]
+    }
+    set clones {}
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+        if {$i == $nearest} {
+            continue
+        }
+        set part [lindex $parts $i]
+        if {![llength $part]} {
+            continue
+        }
+        set name regmux_${port_name}_$i
+        set clone [odb::dbInst_create $block [$mux getMaster] $name]
+        lassign [register_free_point {*}[register_centre $part]] x y
+        $clone setLocation [trunk_dbu $x] [trunk_dbu $y]
+        $clone setPlacementStatus PLACED
+        foreach iterm [$mux getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin ni $functional && [$iterm getNet] ne "NULL"} {
+                [$clone findITerm $pin] connect [$iterm getNet]
+            }
+        }
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        [$clone findITerm Y] connect $out
+        foreach e $part {
+            set iterm [lindex $e 2]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        lappend clones [list $clone $functional]
+    }
+    dict set ::register_clones $port_name $clones
+    puts "clock trunks: $port_name's root mux copied [llength $clones] times for [llength $parts] parts of the die"
+}
+
+# Each SRAM goes to the part that holds most of the sinks clocking its input
+# registers, so that the two share a mux and its tap of the trunk: the SRAM
+# clocks move by the arrivals at the slow corner, and across two taps the
+# fast corner can come out 120 ps apart (trial at the tree stage).
+proc register_keep_srams {parts root} {
+    set block [ord::get_db_block]
+    set part_of [dict create]
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+        foreach e [lindex $parts $i] {
+            set iterm [lindex $e 2]
+            dict set part_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $i
+        }
+    }
+    set moves {}
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+        foreach e [lindex $parts $i] {
+            set iterm [lindex $e 2]
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] ne "BLOCK"} {
+                continue
+            }
+            set votes [dict create]
+            foreach pin [get_fanin -to [get_pins [$inst getName]/*_in*] -startpoints_only -flat] {
+                if {![get_property $pin is_register_clock]} {
+                    continue
+                }
+                set reg [$block findITerm [get_full_name $pin]]
+                if {$reg eq "NULL"} {
+                    continue
+                }
+                set net [$reg getNet]
+                set sink $reg
+                if {$net ne $root} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL" || $driver eq ""} {
+                        continue
+                    }
+                    set sink [[$driver getInst] findITerm CLK]
+                    if {$sink eq "NULL"} {
+                        continue
+                    }
+                }
+                set key "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+                if {[dict exists $part_of $key]} {
+                    dict incr votes [dict get $part_of $key]
+                }
+            }
+            if {![dict size $votes]} {
+                continue
+            }
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            if {$best != $i} {
+                lappend moves [list $i $best $e]
+            }
+        }
+    }
+    foreach move $moves {
+        lassign $move from to e
+        set list [lindex $parts $from]
+        set at [lsearch -exact $list $e]
+        lset parts $from [lreplace $list $at $at]
+        lset parts $to [concat [lindex $parts $to] [list $e]]
+    }
+    puts "clock trunks: [llength $moves] SRAMs moved to the part of their input registers"
+    return $parts
+}
+
+# A copy's functional pins from the point of the trunk that reaches it first
+proc register_tap {port_name clone} {
+    global register_tap_rate
+    lassign $clone inst functional
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] cx cy
+    set cx [trunk_um $cx]
+    set cy [trunk_um $cy]
+    set best 1e9
+    set tap ""
+    foreach candidate [$block getInsts] {
+        set name [$candidate getName]
+        if {![string match trunk_${port_name}_* $name]} {
+            continue
+        }
+        lassign [$candidate getLocation] x y
+        set x [trunk_um $x]
+        set y [trunk_um $y]
+        set cost [expr {[clock_arrival [get_pins $name/Y] max] + $register_tap_rate * (abs($x - $cx) + abs($y - $cy))}]
+        if {$cost < $best} {
+            set best $cost
+            set tap [list [[$candidate findITerm Y] getNet] $x $y]
+        }
+    }
+    if {$tap eq ""} {
+        error "clock trunks: no point of the $port_name trunk to feed [$inst getName]"
+    }
+    lassign $tap net x y
+    set net [trunk_buffer_at $port_name $net $x $y]
+    set net [trunk_leg $port_name $net [list $x $y] [list $cx $cy]]
+    foreach pin $functional {
+        [$inst findITerm $pin] connect $net
+    }
+}
+
+
+
+
+# The parts again on the routed wires, in the ECO stage
+# Each core_clk mux (the root mux and its copies) with the padding buffers in
+# front of it; the latest register below each comes from the extracted
+# wires. The aim is the latest register of the parts that have no padding,
+# which nothing can bring earlier. A part later than the aim loses padding
+# buffers, nearest its mux first, as long as it stays within twice the window
+# below the aim; a part earlier than the window gets buffers beside its mux.
+# Returns the nets that lost or gained a buffer, which are routed again.
+proc trunk_routed_balance {} {
+    global trunk_pad_buffer register_pad_window
+    set block [ord::get_db_block]
+    set parts {}
+    foreach inst [$block getInsts] {
+        if {![string match OA222* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [string match trunk_*core_clk* [$net getName]]} {
+                lappend pins $iterm
+            }
+        }
+        if {![llength $pins]} {
+            continue
+        }
+        # The padding chain, nearest the mux first, and each pad's delay
+        set pads {}
+        set net [[lindex $pins 0] getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || $driver eq "" || ![regexp {^(regpad|trunk_pad)_} [[$driver getInst] getName]]} {
+                break
+            }
+            set pad [$driver getInst]
+            set delay [expr {[clock_arrival [get_pins [$pad getName]/Y] max] - [clock_arrival [get_pins [$pad getName]/A] max]}]
+            lappend pads [list $pad $delay]
+            set net [[$pad findITerm A] getNet]
+        }
+        lappend parts [list $inst $pins $pads [register_mux_latest $inst]]
+    }
+    if {![llength $parts]} {
+        return {}
+    }
+    set floor {}
+    foreach part $parts {
+        if {![llength [lindex $part 2]]} {
+            lappend floor [lindex $part 3]
+        }
+    }
+    if {[llength $floor]} {
+        set target [tcl::mathfunc::max {*}$floor]
+    } else {
+        set target [tcl::mathfunc::min {*}[lmap part $parts {lindex $part 3}]]
+    }
+    set fed {}
+    set removed 0
+    set added 0
+    set report {}
+    foreach part $parts {
+        lassign $part mux pins pads latest
+        set now $latest
+        if {$latest < -1e8} {
+            continue
+        }
+        foreach entry $pads {
+            lassign $entry pad delay
+            if {$now <= $target || $now - $delay < $target - 2 * $register_pad_window} {
+                break
+            }
+            lappend fed [[[$pad findITerm A] getNet] getName]
+            trunk_unpad $pad
+            set now [expr {$now - $delay}]
+            incr removed
+        }
+        # Only whole buffers that keep the part below the aim
+        set count [expr {int(($target - $register_pad_window / 2 - $now) / 25.0)}]
+        if {$now < $target - $register_pad_window && $count > 0} {
+            lassign [$mux getLocation] x y
+            set at [list [trunk_um $x] [trunk_um $y]]
+            set names [lmap iterm $pins {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -load_pins [get_pins $names] -buffer_cell $trunk_pad_buffer \
+                    -location $at -buffer_name regpad_core_clk -net_name trunk_regpad_core_clk
+                # The new buffer's input and output nets have no route yet.
+                set pad [[[lindex $pins 0] getNet] getFirstOutput]
+                lappend fed [[[[$pad getInst] findITerm A] getNet] getName] [[[lindex $pins 0] getNet] getName]
+            }
+            set now [expr {$now + 25.0 * $count}]
+            incr added $count
+        }
+        lappend report [format "%s %.1f->%.1f" [$mux getName] $latest $now]
+    }
+    puts [format "eco: core_clk parts aimed at %.1f ps on the routed wires: %d padding buffers out, %d in (%s)" \
+        $target $removed $added [join $report {, }]]
+    lappend fed {*}[trunk_routed_slices]
+    return [lsort -unique $fed]
+}
+
+# The slices' side again on the routed wires
+# The tree stage padded the slice pins against the top's mean as it stood
+# before the routed balance above, which can bring the top's registers
+# earlier. Each round takes one padding buffer off every slice pin of a clock
+# while the slices' mean then still comes no earlier than the window allows.
+proc trunk_routed_slices {} {
+    global trunk_ports trunk_slice_delay
+    set block [ord::get_db_block]
+    set fed {}
+    foreach port_name $trunk_ports {
+        set pins {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "BLOCK" || [string match fakeram* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend pins [$inst findITerm $port_name]
+        }
+        set internal [trunk_slice_latency $port_name]
+        set taken 0
+        while {1} {
+            set pads {}
+            set delay 0.0
+            foreach iterm $pins {
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL" || $driver eq "" || ![string match trunk_pad_* [[$driver getInst] getName]]} {
+                    break
+                }
+                set pad [$driver getInst]
+                lappend pads $pad
+                set delay [expr {$delay + [clock_arrival [get_pins [$pad getName]/Y] max] \
+                    - [clock_arrival [get_pins [$pad getName]/A] max]}]
+            }
+            if {[llength $pads] != [llength $pins]} {
+                break
+            }
+            set delay [expr {$delay / [llength $pads]}]
+            set difference [expr {[trunk_slice_arrival $pins $internal] - [trunk_top_arrival $port_name]}]
+            if {$difference - $delay < $trunk_slice_delay - 15.0} {
+                break
+            }
+            foreach pad $pads {
+                lappend fed [[[$pad findITerm A] getNet] getName]
+                trunk_unpad $pad
+            }
+            incr taken [llength $pads]
+        }
+        puts [format "eco: %s slices' registers %.1f ps after the top's mean, %d padding buffers out" $port_name \
+            [expr {[trunk_slice_arrival $pins $internal] - [trunk_top_arrival $port_name]}] $taken]
+    }
+    return $fed
 }

@@ -14,6 +14,14 @@ set clock_wire_layer M5
 # Each SRAM's clock pin is taken off the leaves of its tree and put on an
 # earlier net of its own branch, so that its 50 ps hold needs few buffers.
 set sram_clock_lead 60
+# An SRAM's clock pin gets a buffer of its own, which moves up the branch and
+# stands beside the driver of the net that it joins. Moved itself, the pin
+# loaded that net with 25 fF and the wire to the SRAM, delaying every register
+# below the net's driver: the latest register of the top in R9 sat below such
+# a net. The first net tried is the lowest whose driver comes this much
+# before the aim (ps); the flow then measures the lead.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer_delay 40
 
 # Repair after the tree
 # Hold is repaired at both corners with some slack in hand. Setup repair
@@ -40,6 +48,14 @@ set filler_cells {
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }
+
+# Root muxes
+# A second builder's buffer below a root mux that drives one goes (1), or
+# stays (0).
+set collapse_root_chains 0
+
+# Clock parts balanced again in the ECO stage on the routed wires (1), or not
+set routed_balance 1
 
 # Shift mode
 # The trees below the root muxes are built again from scan_clk, which

@@ -1,30 +1,36 @@
-# Pins by edge
-
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_centre [expr {[ord::dbu_to_microns [expr {[$die xMin] + [$die xMax]}]] / 2.0}]
-
-proc port_names {patterns} {
-    return [lmap port [get_ports $patterns] {get_full_name $port}]
+# Pins where release 1.0 put them
+# The top's pins are part of its hand-off, so they stay at the positions of
+# release 1.0 whatever the netlist: left to the pin placer within their
+# regions, they moved whenever synthesis changed the netlist.
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+set pin_depth 0.084
+set pin_width 0.024
+set positions [open flow/b2c_top/pins_released.txt]
+set placed 0
+foreach line [split [read $positions] \n] {
+    if {[regexp {^(north|south|west|east)\s+([0-9.]+)\s+(\S+)\s+(\S+)$} [string trim $line] -> edge at layer name]} {
+        switch $edge {
+            north {
+                set location [list $at [expr {$die_height - $pin_depth / 2}]]
+                set size [list $pin_width $pin_depth]
+            }
+            south {
+                set location [list $at [expr {$pin_depth / 2}]]
+                set size [list $pin_width $pin_depth]
+            }
+            west {
+                set location [list [expr {$pin_depth / 2}] $at]
+                set size [list $pin_depth $pin_width]
+            }
+            east {
+                error "pins: no pin of the top is on the east edge"
+            }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        incr placed
+    }
 }
-
-# Lanes and CPRI outputs in lane order, each lane in its half of its column
-# The regions stop a track pitch short of each half's ends, since the pin
-# placer may put a pin's centre a few nm past a region's end.
-set half_margin 1.08
-for {set lane 0} {$lane < 8} {incr lane} {
-    set x0 [expr {[dict get $column_left $lane] + ($lane % 2) * $slice_width / 2.0 + $half_margin}]
-    set x1 [expr {$x0 + $slice_width / 2.0 - 2 * $half_margin}]
-    set_io_pin_constraint -pin_names [port_names "lane_clk$lane lane${lane}_*"] -region bottom:$x0-$x1
-    set_io_pin_constraint -pin_names [port_names "cpri${lane}_*"] -region top:$x0-$x1
+close $positions
+if {$placed != [llength [get_ports *]]} {
+    error "pins: $placed positions for [llength [get_ports *]] ports"
 }
-
-# Clocks at the centre, in the middle half of the channel between columns 1
-# and 2
-set clock_left [expr {$die_centre - $slice_channel / 4.0}]
-set clock_right [expr {$die_centre + $slice_channel / 4.0}]
-set_io_pin_constraint -pin_names [port_names core_clk] -region bottom:$clock_left-$clock_right
-set_io_pin_constraint -pin_names [port_names {cpri_clk cpri_rst_n}] -region top:$clock_left-$clock_right
-set_io_pin_constraint -pin_names [port_names {ring_* slot_strobe core_rst_n scan_* test_mode}] -region left:*
-
-place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layers
