@@ -11,7 +11,10 @@ around it and what it was signed off with.
 The figures come from release layout run R9, in which ``make signoff``
 built both levels from commit 0f50a78 in an empty build folder, and from its
 sign-off runs S14 (slice) and S15 (top), both SIGNOFF PASS
-(``runs/release.rst``). Each table names the run beside its figures.
+(``runs/release.rst``), except the clock figures below, which come from
+layout R10 of the new clock trees (commit 315cad5, views committed at
+274914b), not yet released. R10 keeps R9's outline and pin positions. Each
+table names the run beside its figures.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
 into the top's views folder. The LEF, the Liberty, the SDC and the pin order
@@ -177,7 +180,10 @@ clocks are asynchronous to each other.
 The picture shows the ``core_clk`` trunk of run R9 (``make
 doc/clock_trunk_top.png``): from the pin up to the middle of the die, where
 the top's root mux takes its branch, then an H-tree of repeaters to the clock
-pins on the inner edges of the eight slices.
+pins on the inner edges of the eight slices. From R10 on, the trunk's wires
+are 0.160 um wide on M6 and M7, and the top's ``core_clk`` registers are split
+into eight parts, each with its own copy of the root mux fed from the
+nearest point of the trunk (``runs/clock_budget.rst``).
 
 The constraints give each clock an ideal edge at its pin, with no source
 latency. The block's own paths were signed off with these uncertainties,
@@ -200,13 +206,26 @@ Insertion from the pin, read from the ``min_clock_tree_path`` and
 ===================================  ==========  ==========  ==========  =====
 Clock                                SS          TT          FF          Run
 ===================================  ==========  ==========  ==========  =====
-``core_clk``                         550 to 722  417 to 554  340 to 460  R9
-``cpri_clk``                         519 to 651  416 to 520  346 to 443  R9
-``lane_clk0``, 2, 4, 6 (south row)   226 to 275  167 to 203  134 to 165  R9
-``lane_clk1``, 3, 5, 7 (north row)   401 to 468  313 to 364  263 to 307  R9
-``ring_clk``                         476 to 550  369 to 421  307 to 349  R9
-``scan_clk`` (shift mode)            782 to 966  596 to 729  488 to 595  R9
+``core_clk``                         344 to 584  271 to 429  226 to 355  R10
+``cpri_clk``                         409 to 518  316 to 397  261 to 327  R10
+``lane_clk0``, 2, 4, 6 (south row)   191 to 269  139 to 205  110 to 171  R10
+``lane_clk1``, 3, 5, 7 (north row)   367 to 456  286 to 361  240 to 309  R10
+``ring_clk``                         485 to 567  377 to 429  314 to 354  R10
+``scan_clk`` (shift mode)            634 to 919  496 to 695  415 to 574  R10
 ===================================  ==========  ==========  ==========  =====
+
+Inside each slice, the slice's own views give the insertion from its pin at
+40 ps of input slew (latest register, in ps):
+
+===========  ======  ======  ======  =====
+Clock        SS      TT      FF      Run
+===========  ======  ======  ======  =====
+core_clk     315.8   236.4   191.0   R10
+cpri_clk     227.7   164.9   130.5   R10
+lane_clk     243.7   187.5   156.1   R10
+ring_clk     131.0   97.1    77.6    R10
+scan_clk     401.2   301.5   246.4   R10
+===========  ======  ======  ======  =====
 
 Each corner's view joins two models, each written from one mode's
 constraints. The functional model gives every clock but ``scan_clk``, and the
@@ -231,9 +250,9 @@ Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 
 
 The gateway times its paths to and from the block with the Liberty view, whose
-arcs already hold these arrivals. Inside the block the flat check still
-misses the specification's insertion target for ``core_clk`` and
-``cpri_clk`` at SS (see Open items).
+arcs already hold these arrivals. Inside the block the flat check of R10
+meets the specification's insertion target at SS: ``core_clk`` 590.3 ps and
+``cpri_clk`` 540.2 ps against 595 ps.
 
 Port budgets
 ------------
