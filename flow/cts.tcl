@@ -120,6 +120,7 @@ foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
+source flow/margins.tcl
 estimate_parasitics -placement
 
 # Trees again from scan_clk

@@ -22,7 +22,7 @@ LAYOUT_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # LEFs, $(8) macro layouts, $(9) routing layers
 define route_stages
 $(2)/cts.stamp: FORCE $(2)/placed.odb
-	$$(call stamp,$$@,$(2)/placed.odb $(3) $(4) flow/cts.tcl flow/clock_arrival.tcl flow/$(1)/settings.tcl flow/$(1)/cts_settings.tcl $(wildcard flow/$(1)/clock_trunks.tcl),$$(SLOW_CELL_LIBS) $$(FAST_CELL_LIBS) $(5) $(6) $$($(9)) $$(DONT_USE_CELLS) $$(CTS_TOOL_ARGS) $$(THREADS) $$(PNR_VERSION))
+	$$(call stamp,$$@,$(2)/placed.odb $(3) $(4) flow/cts.tcl flow/clock_arrival.tcl flow/margins.tcl flow/$(1)/settings.tcl flow/$(1)/cts_settings.tcl $(wildcard flow/$(1)/clock_trunks.tcl),$$(SLOW_CELL_LIBS) $$(FAST_CELL_LIBS) $(5) $(6) $$($(9)) $$(DONT_USE_CELLS) $$(CTS_TOOL_ARGS) $$(THREADS) $$(PNR_VERSION))
 $(2)/cts.odb: $(2)/cts.stamp
 	rm -f $$@
 	LEVEL=$(1) BUILD_DIR=$(2) SDC=$(3) SHIFT_SDC=$(4) \
@@ -30,7 +30,7 @@ $(2)/cts.odb: $(2)/cts.stamp
 	    CTS_TOOL_ARGS="$$(CTS_TOOL_ARGS)" $$(PNR) flow/cts.tcl 2>&1 | tee $(2)/cts.log
 
 $(2)/route.stamp: FORCE $(2)/cts.odb
-	$$(call stamp,$$@,$(2)/cts.odb $(3) $(4) flow/route.tcl flow/$(1)/settings.tcl flow/$(1)/cts_settings.tcl,$$(SLOW_CELL_LIBS) $$(FAST_CELL_LIBS) $(5) $(6) $$($(9)) $$(DONT_USE_CELLS) $$(GLOBAL_ROUTE_ARGS) $$(DETAILED_ROUTE_ARGS) $$(THREADS) $$(PNR_VERSION))
+	$$(call stamp,$$@,$(2)/cts.odb $(3) $(4) flow/route.tcl flow/margins.tcl flow/$(1)/settings.tcl flow/$(1)/cts_settings.tcl,$$(SLOW_CELL_LIBS) $$(FAST_CELL_LIBS) $(5) $(6) $$($(9)) $$(DONT_USE_CELLS) $$(GLOBAL_ROUTE_ARGS) $$(DETAILED_ROUTE_ARGS) $$(THREADS) $$(PNR_VERSION))
 $(2)/route.odb: $(2)/route.stamp
 	rm -f $$@ $(2)/route.spef
 	LEVEL=$(1) BUILD_DIR=$(2) SDC=$(3) SHIFT_SDC=$(4) \
@@ -40,7 +40,7 @@ $(2)/route.odb: $(2)/route.stamp
 	test -s $(2)/route.spef
 
 $(2)/eco.stamp: FORCE $(2)/route.odb
-	$$(call stamp,$$@,$(2)/route.odb $(2)/route.spef $(3) $(4) flow/eco.tcl flow/clock_arrival.tcl flow/$(1)/settings.tcl flow/$(1)/cts_settings.tcl $(wildcard flow/$(1)/clock_trunks.tcl),$$(SLOW_CELL_LIBS) $$(FAST_CELL_LIBS) $(5) $(6) $$($(9)) $$(DONT_USE_CELLS) $$(THREADS) $$(PNR_VERSION))
+	$$(call stamp,$$@,$(2)/route.odb $(2)/route.spef $(3) $(4) flow/eco.tcl flow/clock_arrival.tcl flow/margins.tcl flow/$(1)/settings.tcl flow/$(1)/cts_settings.tcl $(wildcard flow/$(1)/clock_trunks.tcl),$$(SLOW_CELL_LIBS) $$(FAST_CELL_LIBS) $(5) $(6) $$($(9)) $$(DONT_USE_CELLS) $$(THREADS) $$(PNR_VERSION))
 $(2)/final.odb: $(2)/eco.stamp
 	rm -f $$@ $(2)/final.def $(2)/final.v $(2)/final.spef
 	LEVEL=$(1) BUILD_DIR=$(2) SDC=$(3) SHIFT_SDC=$(4) \

@@ -33,6 +33,7 @@ foreach {mode sdc} [list func $::env(SDC) shift $::env(SHIFT_SDC)] {
     read_sdc -mode $mode $sdc
     set_propagated_clock [all_clocks]
 }
+source flow/margins.tcl
 set_mode func
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

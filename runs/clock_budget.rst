@@ -295,3 +295,36 @@ On a layout that differs from R10 only in the ECO's last step, the sign-off
 command (``--only slack,clocks``) read setup -5.6 ps at SS on two endpoints
 (``slot_strobe`` to ``u_slot_timing.strobe_hold[1]``) and hold -0.9 ps at FF on
 three (``u_slice4/sbuf_rd_data``), both through the extraction described above.
+
+R11, margins for sign-off's extraction
+--------------------------------------
+
+R11 adds two margins of the flow's own over the constraints, in the tree,
+routing and ECO stages (``flow/margins.tcl``): 50 ps more hold uncertainty
+on the paths that the slices' ``core_clk`` pins capture (the constraints give
+8 ps), and 25 ps more setup uncertainty at the registers that ``slot_strobe``
+reaches first. Everything else is R10's flow. Routing put in 23,464 hold
+buffers against R10's 18,751, and the ECO stage took one padding buffer off
+each of three parts (598.8, 597.3 and 588.6 ps to 572.3, 570.4 and 562.3 ps),
+aiming at 579.9 ps.
+
+=================================================  ============  ============
+Figure (SS unless given)                           R10           R11
+=================================================  ============  ============
+``core_clk`` insertion, flat                       590.3 ps      584.0 ps
+top's ``core_clk`` registers, flat                 530.1-590.3   533.1-580.1
+slices' ``core_clk`` registers, flat               552.9-582.3   556.9-584.0
+``core_clk`` skew, flat                            60.2 ps       50.9 ps
+``cpri_clk`` insertion / skew, flat                540.2 / 48.5  543.8 / 56.6
+flat setup / hold (SS), hold (FF)                  +15.3 / +29.5 +18.7 / +29.5
+                                                   / +10.7       / +10.7
+flow after the ECO: setup (SS) / hold (FF)         +15.3 / +10.4 +19.6 / +13.6
+sign-off ``slack`` (``--only slack,clocks``)       5 endpoints   45 of 45
+                                                   short (trial  items pass
+                                                   one ECO step
+                                                   before R10)
+=================================================  ============  ============
+
+R11 was built by the flow of its commit at 6 threads in a scratch copy that
+started from R10's placement (the margins act from the tree stage on), and
+its views are the committed ones. ``make signoff`` has not yet run on it.

@@ -54,6 +54,11 @@ set filler_cells {
 # stays (0).
 set collapse_root_chains 0
 
+# Margins over the constraints for sign-off's extraction (flow/margins.tcl)
+set slice_hold_margin 50
+set margin_setup_ports {slot_strobe}
+set port_setup_margin 25
+
 # Clock parts balanced again in the ECO stage on the routed wires (1), or not
 set routed_balance 1
 
