@@ -12,8 +12,9 @@ The figures come from release layout run R9, in which ``make signoff``
 built both levels from commit 0f50a78 in an empty build folder, and from its
 sign-off runs S14 (slice) and S15 (top), both SIGNOFF PASS
 (``runs/release.rst``), except the clock figures below, which come from
-layout R10 of the new clock trees (commit 315cad5, views committed at
-274914b), not yet released. R10 keeps R9's outline and pin positions. Each
+layouts R10 and R11 of the new clock trees (commits 315cad5 and fa8e1f5,
+whose views are committed), not yet released. Both keep R9's outline and pin
+positions. Each
 table names the run beside its figures.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
@@ -206,12 +207,12 @@ Insertion from the pin, read from the ``min_clock_tree_path`` and
 ===================================  ==========  ==========  ==========  =====
 Clock                                SS          TT          FF          Run
 ===================================  ==========  ==========  ==========  =====
-``core_clk``                         344 to 584  271 to 429  226 to 355  R10
-``cpri_clk``                         409 to 518  316 to 397  261 to 327  R10
-``lane_clk0``, 2, 4, 6 (south row)   191 to 269  139 to 205  110 to 171  R10
-``lane_clk1``, 3, 5, 7 (north row)   367 to 456  286 to 361  240 to 309  R10
-``ring_clk``                         485 to 567  377 to 429  314 to 354  R10
-``scan_clk`` (shift mode)            634 to 919  496 to 695  415 to 574  R10
+``core_clk``                         334 to 569  266 to 427  221 to 350  R11
+``cpri_clk``                         407 to 521  314 to 400  260 to 330  R11
+``lane_clk0``, 2, 4, 6 (south row)   191 to 269  139 to 205  110 to 171  R11
+``lane_clk1``, 3, 5, 7 (north row)   367 to 456  286 to 362  240 to 309  R11
+``ring_clk``                         484 to 563  376 to 430  313 to 356  R11
+``scan_clk`` (shift mode)            633 to 918  495 to 694  415 to 573  R11
 ===================================  ==========  ==========  ==========  =====
 
 Inside each slice, the slice's own views give the insertion from its pin at
@@ -250,9 +251,9 @@ Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 
 
 The gateway times its paths to and from the block with the Liberty view, whose
-arcs already hold these arrivals. Inside the block the flat check of R10
-meets the specification's insertion target at SS: ``core_clk`` 590.3 ps and
-``cpri_clk`` 540.2 ps against 595 ps.
+arcs already hold these arrivals. Inside the block the flat check of R11
+meets the specification's insertion target at SS: ``core_clk`` 584.0 ps and
+``cpri_clk`` 543.8 ps against 595 ps.
 
 Port budgets
 ------------

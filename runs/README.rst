@@ -36,6 +36,7 @@ R9   0f50a78  slice  ECO         +15.9     0         +10.8  --        0     61% 
 R9   0f50a78  top    ECO         +72.5     0         +10.5  --        0     55% util      ``release.rst``
 R10  315cad5  slice  ECO         +18.7     0         +10.7  --        0     61% util      ``clock_budget.rst``
 R10  315cad5  top    ECO         +15.3     0         +10.4  --        0     55% util      ``clock_budget.rst``
+R11  fa8e1f5  top    ECO         +19.6     0         +13.6  --        0     55% util      ``clock_budget.rst``
 ===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and
