@@ -77,3 +77,41 @@ but needs an ECO of its own with a fresh hold repair; it is not done.
 commit 0f50a78) gives the same counts at both levels, except the top's fill
 and decap cells, 720,516 against R7's 720,604, which moved with R8's swap of
 delay cells for buffers in the trees of the case-held inputs.
+
+R11, the layout of the new clock trees
+--------------------------------------
+
+``make cell-counts`` on R11 (scratch build of commit fa8e1f5), with the hold
+buffers that each stage's repair reports putting in:
+
+=====================================  ========  ========
+Cells                                  slice     top
+=====================================  ========  ========
+routed, library cells without taps     60,430    178,701
+and fill
+clock trees, trunks and clock port     833       1,969
+buffers
+hold buffers                           6,589     46,857
+needed in the functional mode only     291       761
+needed in the shift mode only          2,621     4,429
+needed in both modes                   512       3,681
+needed in neither mode                 3,165     37,986
+ending at a scan input                 2,267     18,731
+ending at a register's data input      3,407     17,308
+ending in logic before a register      699       8,304
+ending at an SRAM input                40        113
+ending at a slice input                --        2,401
+ending at an output port               176       --
+put in at the tree stage               4,150     11,270
+put in at routing                      1,394     23,535
+put in at the ECO stage                1,056     12,041
+=====================================  ========  ========
+
+Against R9 the slice has 128 hold buffers fewer and the top 4,034 fewer. The
+top's routing stage puts in about 4,700 more than R10's for the 50 ps of
+hold margin on the paths into the slices (``flow/margins.tcl``), and the
+slice inputs' chains (2,401) are where those end. The script counts the
+copies of the core_clk mux, the padding buffers before them and the SRAMs'
+own clock buffers (about 60 cells) among the repair buffers, since it goes
+by instance name and knows only the earlier prefixes. The 37,986 top hold
+buffers that neither mode needs stay as R9's 44,406 did (Hold buffers above).
