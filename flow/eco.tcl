@@ -138,12 +138,18 @@ set_dont_use $delay_cells
 # Every mode holds these constant, so no repair times their buffer trees, and
 # delay cells had come to drive them: sign-off read 352 ps of slew at SS, over
 # the 320 ps limit, on a branch of scan_en's tree that a chain of delay cells
-# drove (run R7, S12). Delay cells in these trees become plain buffers.
-if {[info exists case_held_inputs]} {
+# drove (run R7, S12), and in the slice of R10 on test_mode's tree, 514 ps at
+# 42 pins. Delay cells in these trees, inverters passed, become plain buffers.
+# A level lists the inputs for this step in case_tree_inputs, or else in
+# case_held_inputs.
+if {![info exists case_tree_inputs] && [info exists case_held_inputs]} {
+    set case_tree_inputs $case_held_inputs
+}
+if {[info exists case_tree_inputs]} {
     set swapped 0
     set seen [dict create]
     set stack {}
-    foreach port [get_ports $case_held_inputs] {
+    foreach port [get_ports $case_tree_inputs] {
         lappend stack [[$block findBTerm [get_full_name $port]] getNet]
     }
     while {[llength $stack]} {
@@ -159,7 +165,7 @@ if {[info exists case_held_inputs]} {
             }
             set inst [$iterm getInst]
             set cell [[$inst getMaster] getName]
-            if {![regexp {^(BUF|HB)} $cell]} {
+            if {![regexp {^(BUF|HB|INV)} $cell]} {
                 continue
             }
             if {[string match HB* $cell]} {

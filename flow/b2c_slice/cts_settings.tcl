@@ -43,6 +43,11 @@ set filler_cells {
 # stays (0).
 set collapse_root_chains 1
 
+# Inputs held by case analysis in every mode, whose trees no repair times:
+# the ECO stage makes the delay cells there plain buffers
+set case_tree_inputs {test_mode scan_en}
+set case_tree_buffer BUFx2_ASAP7_75t_R
+
 # Clock parts balanced again in the ECO stage (the top's only)
 set routed_balance 0
 
