@@ -12,9 +12,8 @@ The figures come from release layout run R9, in which ``make signoff``
 built both levels from commit 0f50a78 in an empty build folder, and from its
 sign-off runs S14 (slice) and S15 (top), both SIGNOFF PASS
 (``runs/release.rst``), except the clock figures below, which come from
-layouts R10 and R11 of the new clock trees (commits 315cad5 and fa8e1f5,
-whose views are committed), not yet released. Both keep R9's outline and pin
-positions. Each
+layout R12 of the new clock trees (commit b9e3e23, whose views are
+committed), not yet released. It keeps R9's outline and pin positions. Each
 table names the run beside its figures.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
@@ -207,12 +206,12 @@ Insertion from the pin, read from the ``min_clock_tree_path`` and
 ===================================  ==========  ==========  ==========  =====
 Clock                                SS          TT          FF          Run
 ===================================  ==========  ==========  ==========  =====
-``core_clk``                         334 to 569  266 to 427  221 to 350  R11
-``cpri_clk``                         407 to 521  314 to 400  260 to 330  R11
-``lane_clk0``, 2, 4, 6 (south row)   191 to 269  139 to 205  110 to 171  R11
-``lane_clk1``, 3, 5, 7 (north row)   367 to 456  286 to 362  240 to 309  R11
-``ring_clk``                         484 to 563  376 to 430  313 to 356  R11
-``scan_clk`` (shift mode)            633 to 918  495 to 694  415 to 573  R11
+``core_clk``                         299 to 577  239 to 440  205 to 363  R12
+``cpri_clk``                         398 to 511  305 to 389  252 to 319  R12
+``lane_clk0``, 2, 4, 6 (south row)   191 to 268  138 to 205  110 to 171  R12
+``lane_clk1``, 3, 5, 7 (north row)   368 to 457  287 to 362  241 to 310  R12
+``ring_clk``                         478 to 543  369 to 418  307 to 347  R12
+``scan_clk`` (shift mode)            623 to 906  481 to 683  401 to 567  R12
 ===================================  ==========  ==========  ==========  =====
 
 Inside each slice, the slice's own views give the insertion from its pin at
@@ -221,11 +220,11 @@ Inside each slice, the slice's own views give the insertion from its pin at
 ===========  ======  ======  ======  =====
 Clock        SS      TT      FF      Run
 ===========  ======  ======  ======  =====
-core_clk     315.8   236.4   191.0   R10
-cpri_clk     227.7   164.9   130.5   R10
-lane_clk     243.7   187.5   156.1   R10
-ring_clk     131.0   97.1    77.6    R10
-scan_clk     401.2   301.5   246.4   R10
+core_clk     315.8   236.3   191.0   R12
+cpri_clk     227.7   164.9   130.5   R12
+lane_clk     243.8   187.5   156.1   R12
+ring_clk     132.0   97.7    78.0    R12
+scan_clk     401.2   301.5   246.4   R12
 ===========  ======  ======  ======  =====
 
 Each corner's view joins two models, each written from one mode's
@@ -251,9 +250,9 @@ Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 
 
 The gateway times its paths to and from the block with the Liberty view, whose
-arcs already hold these arrivals. Inside the block the flat check of R11
-meets the specification's insertion target at SS: ``core_clk`` 584.0 ps and
-``cpri_clk`` 543.8 ps against 595 ps.
+arcs already hold these arrivals. Inside the block the flat check of R12
+meets the specification's insertion target at SS: ``core_clk`` 593.5 ps and
+``cpri_clk`` 535.2 ps against 595 ps.
 
 Port budgets
 ------------

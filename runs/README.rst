@@ -37,6 +37,7 @@ R9   0f50a78  top    ECO         +72.5     0         +10.5  --        0     55% 
 R10  315cad5  slice  ECO         +18.7     0         +10.7  --        0     61% util      ``clock_budget.rst``
 R10  315cad5  top    ECO         +15.3     0         +10.4  --        0     55% util      ``clock_budget.rst``
 R11  fa8e1f5  top    ECO         +19.6     0         +13.6  --        0     55% util      ``clock_budget.rst``
+R12  b9e3e23  top    ECO         +22.4     0         +5.9   --        0     55% util      ``clock_budget.rst``
 ===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and

@@ -328,3 +328,43 @@ sign-off ``slack`` (``--only slack,clocks``)       5 endpoints   45 of 45
 R11 was built by the flow of its commit at 6 threads in a scratch copy that
 started from R10's placement (the margins act from the tree stage on), and
 its views are the committed ones. ``make signoff`` has not yet run on it.
+
+The record run of R10 (S18), and R12
+------------------------------------
+
+``make signoff`` on commit 274914b rebuilt R10 from an empty build folder and
+stopped after the slice's sign-off (S18):
+
+::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 42 pins over; worst _049341_/B1 0.5136 ns
+                 (at most 0.32), u_beam_out.u_second_gate.u_icg/SE 0.5128 ns
+    SIGNOFF FAIL b2c_slice (not signed off): 28 passed; failed: electrical
+
+``rebuilt`` passed there (7 of 7), so the committed views were R10's. The 42
+pins hang on test_mode's tree, where four buffers behind an inverter had
+become ``HB1xp67`` delay cells (BUFx2 in R9): the tree is held constant in
+every mode, so no repair times it. The ECO stage's swap of delay cells for
+buffers in such trees, which the top had since R8, now runs in the slice too
+(``case_tree_inputs``) and passes inverters. On the trial slice sign-off's
+``electrical`` check passes 13 of 13.
+
+The slice's views changed with it, so the top was synthesized and laid out
+again against them: R12, with its pins still at release 1.0's positions. The
+new netlist gave nine parts. R12's flat check passes everywhere:
+
+::
+
+    ss func  PASS setup 18.7 ps, hold 29.5 ps
+             INFO core_clk at the top registers from 507.2 to 563.6 ps
+             INFO core_clk at the slices registers from 552.2 to 593.5 ps
+             PASS core_skew: 86.2 ps; core_insertion: 593.5 ps, limit 595
+             PASS cpri_skew: 60.0 ps; cpri_insertion: 535.2 ps, limit 595
+    ff shift PASS hold 3.9 ps
+
+The latest registers are now the slices': the trunk reached their pins later
+in this placement, and the top's parts came 24.3 ps before the slices' mean,
+outside the window that the tree stage keeps (the ECO stage only takes
+padding off). 1.5 ps of margin is all that is left; the next change to gain
+some is on the slices' side of the trunk.
