@@ -176,10 +176,11 @@ doc/layout_top.png: $(TOP_DIR)/final.odb flow/picture.tcl
 	LEVEL=b2c_top BUILD_DIR=$(TOP_DIR) PICTURE_DEF=$(TOP_DIR)/final.def MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	    PICTURE_RESOLUTION=1.0 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
 
-# The core_clk trunk from its south pin to the eight slice pins
+# The core_clk trunk from its south pin to the eight slice pins and the
+# copies of the root mux
 doc/clock_trunk_top.png: $(TOP_DIR)/final.odb flow/picture.tcl
 	LEVEL=b2c_top BUILD_DIR=$(TOP_DIR) PICTURE_DEF=$(TOP_DIR)/final.def MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-	    PICTURE_NETS="core_clk trunk_core_clk* trunk_pad_core_clk*" PICTURE_RESOLUTION=0.8 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    PICTURE_NETS="core_clk trunk_core_clk* trunk_pad_core_clk* trunk_regpad_core_clk*" PICTURE_RESOLUTION=0.8 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl
 
 doc/layout_slice.png: $(SLICE_DIR)/final.odb flow/picture.tcl

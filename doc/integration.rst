@@ -175,15 +175,14 @@ clocks are asynchronous to each other.
 
 .. image:: clock_trunk_top.png
    :width: 600
-   :alt: the core_clk trunk of run R9 from the south pin to the eight slice pins
+   :alt: the core_clk trunk of run R12 from the south pin to the eight slice pins and the root mux copies
 
-The picture shows the ``core_clk`` trunk of run R9 (``make
-doc/clock_trunk_top.png``): from the pin up to the middle of the die, where
-the top's root mux takes its branch, then an H-tree of repeaters to the clock
-pins on the inner edges of the eight slices. From R10 on, the trunk's wires
-are 0.160 um wide on M6 and M7, and the top's ``core_clk`` registers are split
-into eight parts, each with its own copy of the root mux fed from the
-nearest point of the trunk (``runs/clock_budget.rst``).
+The picture shows the ``core_clk`` trunk of run R12 (``make
+doc/clock_trunk_top.png``): from the pin up to the middle of the die, then an
+H-tree of repeaters to the clock pins on the inner edges of the eight slices,
+and the branches from the trunk to the copies of the root mux, one for each
+part of the top's registers. Its wires are 0.160 um wide on M6 and M7
+(``runs/clock_budget.rst``).
 
 The constraints give each clock an ideal edge at its pin, with no source
 latency. The block's own paths were signed off with these uncertainties,
