@@ -437,27 +437,23 @@ blocks. This follows from the design and was not measured.
 Open items
 ----------
 
-The open list of the sign-off has one item, the flat check's clock
-insertion at the slow corner:
+Release 1.0 (R9) missed the flat check's clock insertion at the slow corner:
 
 ======================================  ========  ============  ==================================
 Item                                    Limit     Measured, SS  Run
 ======================================  ========  ============  ==================================
 core_clk insertion, port to register    595 ps    734.5 ps      ``make flat-timing``, R9 (0f50a78)
 cpri_clk insertion, port to register    595 ps    659.0 ps      ``make flat-timing``, R9 (0f50a78)
+core_clk insertion, port to register    595 ps    593.5 ps      ``make flat-timing``, R12 (b9e3e23)
+cpri_clk insertion, port to register    595 ps    535.2 ps      ``make flat-timing``, R12 (b9e3e23)
 ======================================  ========  ============  ==================================
 
-Every other clock target of the flat check, the Gray buses, and setup and hold
-in both modes pass at SS, TT and FF in R9, and the typical and fast corners
-meet the insertion limits too. Four trunks have been tried (*Shift mode
-across the hierarchy*, section The fourth clock attempt). At SS the trunk
-reaches the slice pins about 375 ps after the port, the slices add 331 ps
-(core) and 254 ps (CPRI) inside, and the top's own registers sit 638 to 735
-ps from the port. The gateway should take the block's clock arrival from the
-Liberty view, whose arcs hold these delays.
-
-Both levels pass the sign-off command (S14 and S15), but the design is not
-signed off as a whole while this item is open.
+R12, on main after release 1.0, meets both with the new clock trees, with
+1.5 ps in hand on ``core_clk``, and every other clock target, the Gray buses,
+and setup and hold in both modes pass at SS, TT and FF. R12 has not yet been
+through ``make signoff``. Until it is, and is released, release 1.0 is the
+signed-off block: both its levels pass the sign-off command (S14 and S15),
+but it is not signed off as a whole.
 
 The following were not checked: antenna rules, which the kit does not have
 (S14, S15), and SRAM timing beyond a typical view, which sign-off marks as
