@@ -368,3 +368,21 @@ in this placement, and the top's parts came 24.3 ps before the slices' mean,
 outside the window that the tree stage keeps (the ECO stage only takes
 padding off). 1.5 ps of margin is all that is left; the next change to gain
 some is on the slices' side of the trunk.
+
+A sign-off trial on R12 (``signoff run signoff/b2c_top.toml --only
+slack,electrical,clocks`` on the scratch build) still fails two checks:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst input622/A 0.5811 ns
+                 (at most 0.32), input619/A 0.3506 ns (at most 0.32)
+    FAIL  slack        44 of 45 items passed
+            fail hold/shift/FF: -0.001355 ns (at least 0), scan_in[6] to
+                 u_slice1/scan_in[2]; 1 of 44241 endpoints miss
+
+``input622`` and ``input619`` are port buffers beside the north edge's centre
+(x = 439 um), each fed through a ``BUFx24`` that repair put on the net from
+the pin. Both misses are new with R12's netlist and placement. Neither was
+worked on in this run of changes; they are the next step before
+``make signoff``.
