@@ -128,6 +128,117 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+
+# Wires over the slices
+# No rows lie over a slice, so repair_design finds no place for a repeater on
+# a wire along a slice's edge. The scan inputs from the west pins to the far
+# slices kept 437 um of such wire with one driver: the flow read 497 ps of
+# slew at input622/A, and sign-off 581 ps against the limit of 320 (layout
+# R12's trial). Each load pin whose slew is over crossing_slew_limit, at the
+# end of a wire longer than crossing_min_span from its driver, gets a buffer
+# at the point of a row nearest the middle between the two, and the repair
+# runs again.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc crossing_point {block x0 y0 x1 y1} {
+    set mx [expr {($x0 + $x1) / 2}]
+    set my [expr {($y0 + $y1) / 2}]
+    set pad [expr {10 * [$block getDefUnits]}]
+    set bx0 [expr {min($x0, $x1) - $pad}]
+    set bx1 [expr {max($x0, $x1) + $pad}]
+    set by0 [expr {min($y0, $y1) - $pad}]
+    set by1 [expr {max($y0, $y1) + $pad}]
+    set best {}
+    set best_distance 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set rx0 [expr {max([$box xMin], $bx0)}]
+        set rx1 [expr {min([$box xMax], $bx1)}]
+        set ry0 [expr {max([$box yMin], $by0)}]
+        set ry1 [expr {min([$box yMax], $by1)}]
+        if {$rx0 > $rx1 || $ry0 > $ry1} {
+            continue
+        }
+        set px [expr {min(max($mx, $rx0), $rx1)}]
+        set py [expr {min(max($my, $ry0), $ry1)}]
+        set distance [expr {abs($px - $mx) + abs($py - $my)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best [list $px $py]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc buffer_crossings {block limit min_span_um cell} {
+    set dbu [$block getDefUnits]
+    set min_span [expr {$min_span_um * $dbu}]
+    set loads {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire getLength] < $min_span} {
+            continue
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [pin_point $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [$bterm getBBox]
+                set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {$driver eq {}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [pin_point $iterm]
+            set span [expr {abs([lindex $load 0] - [lindex $driver 0]) + abs([lindex $load 1] - [lindex $driver 1])}]
+            if {$span >= $min_span} {
+                lappend loads [list [$iterm getName] $driver $load $span]
+            }
+        }
+    }
+    set added 0
+    foreach entry $loads {
+        lassign $entry name driver load span
+        set pin [get_pins $name]
+        set slew [get_property $pin slew_max]
+        if {$slew <= $limit} {
+            continue
+        }
+        set point [crossing_point $block {*}$driver {*}$load]
+        if {$point eq {}} {
+            continue
+        }
+        set x [expr {[lindex $point 0] / double($dbu)}]
+        set y [expr {[lindex $point 1] / double($dbu)}]
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name crossing
+        puts [format "eco: %s, %.0f ps at the end of %.0f um, buffered at %.1f %.1f" $name $slew [expr {$span / double($dbu)}] $x $y]
+        incr added
+    }
+    return $added
+}
+
+if {[info exists crossing_slew_limit]} {
+    set added [buffer_crossings $block $crossing_slew_limit $crossing_min_span $crossing_buffer]
+    puts "eco: $added buffers on wires over the slices"
+    if {$added > 0} {
+        repair_design
+    }
+}
 repair_timing -setup -setup_margin $setup_margin
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells

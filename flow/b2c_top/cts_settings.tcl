@@ -31,9 +31,22 @@ set sram_clock_buffer_delay 40
 set setup_margin 20
 set hold_margin 10
 
-# Cell for the trees of the inputs held by case analysis, which no repair
-# times
+# Trees of the inputs held by case analysis in every mode, which no repair
+# times, and the cell for them. The scan inputs are data in the shift mode
+# and keep their hold cells: one that had become a buffer left sign-off's
+# shift hold at FF 1.4 ps short, from scan_in[6] to u_slice1/scan_in[2]
+# (layout R12's trial).
+set case_tree_inputs {test_mode scan_en}
 set case_tree_buffer BUFx2_ASAP7_75t_R
+
+# Wires over the slices (flow/eco.tcl): a load pin over crossing_slew_limit
+# ps, at the end of a wire longer than crossing_min_span um, gets a
+# crossing_buffer in a row near the wire's middle. The limit is 250 ps
+# against the constraints' 320, since sign-off read up to 18 % more slew on
+# such wires than the flow (layout R12's trial).
+set crossing_slew_limit 250
+set crossing_min_span 150
+set crossing_buffer BUFx12f_ASAP7_75t_L
 
 # Global route
 # Global routing leaves this share of each layer's tracks to detailed
