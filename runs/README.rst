@@ -38,6 +38,8 @@ R10  315cad5  slice  ECO         +18.7     0         +10.7  --        0     61% 
 R10  315cad5  top    ECO         +15.3     0         +10.4  --        0     55% util      ``clock_budget.rst``
 R11  fa8e1f5  top    ECO         +19.6     0         +13.6  --        0     55% util      ``clock_budget.rst``
 R12  b9e3e23  top    ECO         +22.4     0         +5.9   --        0     55% util      ``clock_budget.rst``
+R13  dc59f82  slice  ECO         +18.7     0         +10.7  --        0     61% util      ``release_1_1.rst``
+R13  dc59f82  top    ECO         +22.4     0         +15.8  --        0     55% util      ``release_1_1.rst``
 ===  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and

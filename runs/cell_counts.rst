@@ -115,3 +115,44 @@ copies of the core_clk mux, the padding buffers before them and the SRAMs'
 own clock buffers (about 60 cells) among the repair buffers, since it goes
 by instance name and knows only the earlier prefixes. The 37,986 top hold
 buffers that neither mode needs stay as R9's 44,406 did (Hold buffers above).
+
+R13, the signed-off layout
+--------------------------
+
+``make cell-counts`` inside ``make signoff`` on commit dc59f82 (R13), with
+the hold buffers that each stage's repair reports putting in:
+
+=====================================  ========  ========
+Cells                                  slice     top
+=====================================  ========  ========
+synthesis, library cells               49,309    37,494
+routed, library cells without taps     60,430    178,169
+and fill
+clock trees, trunks and clock port     833       1,732
+buffers
+port buffers                           1,020     801
+repair buffers and resized copies      2,944     90,957
+hold buffers                           6,589     48,056
+needed in the functional mode only     291       157
+needed in the shift mode only          2,628     4,151
+needed in both modes                   505       4,461
+needed in neither mode                 3,165     39,287
+ending at a scan input                 2,267     19,505
+ending at a register's data input      3,407     15,444
+ending in logic before a register      699       7,742
+ending at an SRAM input                40        2,031
+ending at a slice input                --        3,334
+ending at an output port               176       --
+put in at the tree stage               4,150     16,133
+put in at routing                      1,394     23,392
+put in at the ECO stage                1,056     10,983
+=====================================  ========  ========
+
+The slice is R11's. The top's netlist is R12's (synthesized against the
+slice's new views, 37,494 cells against 37,514), so its counts differ from
+R11's by more than the ECO change: 1,199 hold buffers more in all, and the
+shift mode now needs about 4,150 where R11 needed 4,429 (the scan inputs'
+hold cells that R12's ECO had made buffers stand again). Whole design: 8 x
+60,430 + 178,169 = 661,609 routed library cells without taps and fill, as
+the SLVT check counts them. The 39,287 top hold buffers that neither mode
+needs are the power ECO that is still open (README, Open items).

@@ -386,3 +386,34 @@ slack,electrical,clocks`` on the scratch build) still fails two checks:
 the pin. Both misses are new with R12's netlist and placement. Neither was
 worked on in this run of changes; they are the next step before
 ``make signoff``.
+
+R13, signed off
+---------------
+
+R13 mends both misses of R12's trial in the ECO stage: a buffer in the
+channel on each wire along a slice's edge whose end is over 250 ps, and the
+scan inputs' hold cells kept (``runs/release_1_1.rst``). The clock trees are
+R12's. ``make signoff`` on commit dc59f82, from an empty build folder,
+signed off both levels (S19 and S20, SIGNOFF PASS with ``--record``), and
+every check of our own passed, the flat check among them; so the insertion
+limit at SS is met and signed off, and ``signoff/pending`` holds no row of
+our own checks.
+
+Measured split at SS, late, from the flat check of R13 (flow's extraction)
+and the slice's slow view, against the budget:
+
+============================================  ==========  =============
+Part                                          Budget      R13
+============================================  ==========  =============
+inside the slice, ``core_clk`` (view)         315         315.8
+slices' ``core_clk`` registers                560         552.2 to 593.5
+top's ``core_clk`` registers                  560         507.0 to 563.5
+top's ``cpri_clk`` registers                  540         475.2 to 486.8
+slices' ``cpri_clk`` registers                --          482.5 to 535.2
+============================================  ==========  =============
+
+The ``core_clk`` limit is met by 1.5 ps, on the slices' side: the trunk to
+their pins (about 245 to 255 ps routed since R10) and the 315.8 ps inside
+them leave nothing for the trunk's loading by the parts' taps. The slices'
+aim of 220 ps inside, which the pin buffer and the OA222 root mux (80 ps
+together) keep out of reach, is where the next margin would come from.

@@ -1,29 +1,29 @@
 name,figure,value
 b2c_slice,bench_vector_cycles,8
-b2c_slice,cell_area_um2,9588.7
+b2c_slice,cell_area_um2,9590.36
 b2c_slice,core_area_um2,16929.9
 b2c_slice,die_area_um2,17546.7
 b2c_slice,excepted_endpoints,1140
 b2c_slice,exceptions,35
-b2c_slice,hold_slack_ns,0.010108
+b2c_slice,hold_slack_ns,0.010319
 b2c_slice,max_delays_ns,23.2699
 b2c_slice,period_ns,0.94118
-b2c_slice,power_mw,14.0323
-b2c_slice,setup_slack_ns,0.019283
+b2c_slice,power_mw,14.0733
+b2c_slice,setup_slack_ns,0.024522
 b2c_slice,synth_cells,49309
 b2c_slice,timed_endpoints,52184
-b2c_slice,wire_length_um,411995
+b2c_slice,wire_length_um,414420
 b2c_top,bench_vector_cycles,8
-b2c_top,cell_area_um2,21089.1
+b2c_top,cell_area_um2,21170.9
 b2c_top,core_area_um2,478769
 b2c_top,die_area_um2,484932
 b2c_top,excepted_endpoints,442
 b2c_top,exceptions,27
-b2c_top,hold_slack_ns,0.009811
+b2c_top,hold_slack_ns,0.014923
 b2c_top,max_delays_ns,22.5699
 b2c_top,period_ns,0.94118
-b2c_top,power_mw,408.088
-b2c_top,setup_slack_ns,0.080033
-b2c_top,synth_cells,37514
+b2c_top,power_mw,408.925
+b2c_top,setup_slack_ns,0.042131
+b2c_top,synth_cells,37494
 b2c_top,timed_endpoints,89076
-b2c_top,wire_length_um,2.95138e+06
+b2c_top,wire_length_um,3.07673e+06
