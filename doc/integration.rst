@@ -8,13 +8,13 @@ outputs, clocks, resets, configuration ring and scan ports. Nothing passes
 between the copies. These notes tell the gateway's team what the block needs
 around it and what it was signed off with.
 
-The figures come from release layout run R9, in which ``make signoff``
-built both levels from commit 0f50a78 in an empty build folder, and from its
-sign-off runs S14 (slice) and S15 (top), both SIGNOFF PASS
-(``runs/release.rst``), except the clock figures below, which come from
-layout R12 of the new clock trees (commit b9e3e23, whose views are
-committed), not yet released. It keeps R9's outline and pin positions. Each
-table names the run beside its figures.
+The figures come from layout run R13, in which ``make signoff`` built both
+levels from commit dc59f82 in an empty build folder, and from its sign-off
+runs S19 (slice) and S20 (top), both SIGNOFF PASS
+(``runs/release_1_1.rst``), or, where a table says so, from release 1.0's
+layout R9 and its runs S14 and S15 (``runs/release.rst``). R13 has the new
+clock trees and keeps R9's outline and pin positions. Each table names the
+run beside its figures.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
 into the top's views folder. The LEF, the Liberty, the SDC and the pin order
@@ -148,21 +148,24 @@ supplies at their own pins:
 =====  ======  ================  =====  =====
 Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
-top    VDD     0.794% (5.55 mV)  2%     S15
-top    VSS     0.774% (5.42 mV)  2%     S15
-slice  VDD     0.433% (3.03 mV)  1%     S14
-slice  VSS     0.389% (2.73 mV)  1%     S14
+top    VDD     1.412% (9.88 mV)  2%     S20
+top    VSS     1.445% (10.1 mV)  2%     S20
+slice  VDD     0.439% (3.08 mV)  1%     S19
+slice  VSS     0.399% (2.79 mV)  1%     S19
 =====  ======  ================  =====  =====
 
-Added at their worst points, the two levels use 1.23% of the converter's 3%
-(S14 and S15). The gateway's own grid, from its supply to the M7 straps, is
+Added at their worst points, the two levels use 1.85% of the converter's 3%
+(S19 and S20). The top's worst point is among the padding buffers of the
+``core_clk`` parts in the die's middle; in release 1.0 (S15) the top's drop
+was 0.79%. The gateway's own grid, from its supply to the M7 straps, is
 outside these figures. The specification sets no share for it, so the
 gateway's team sets that budget, and it can count on the block staying within
 3% inside. Dynamic drop and electromigration were not measured.
 
-The block used 408.1 mW at TT on the workload run (S15), 390.0 mW of it
-reported as macro power: the eight slices at 14.03 mW each (S14) and the
-SRAMs' stated power. The top's own cells drew 18.1 mW (``runs/release.rst``).
+The block used 408.9 mW at TT on the workload run (S20), with the eight
+slices at 14.07 mW each (S19) and the SRAMs' stated power; in release 1.0
+it was 408.1 mW (S15), of which the top's own cells drew 18.1 mW
+(``runs/release.rst``).
 
 Clocks
 ------
@@ -175,9 +178,9 @@ clocks are asynchronous to each other.
 
 .. image:: clock_trunk_top.png
    :width: 600
-   :alt: the core_clk trunk of run R12 from the south pin to the eight slice pins and the root mux copies
+   :alt: the core_clk trunk of run R13 from the south pin to the eight slice pins and the root mux copies
 
-The picture shows the ``core_clk`` trunk of run R12 (``make
+The picture shows the ``core_clk`` trunk of run R13 (``make
 doc/clock_trunk_top.png``): from the pin up to the middle of the die, then an
 H-tree of repeaters to the clock pins on the inner edges of the eight slices,
 and the branches from the trunk to the copies of the root mux, one for each
@@ -205,12 +208,12 @@ Insertion from the pin, read from the ``min_clock_tree_path`` and
 ===================================  ==========  ==========  ==========  =====
 Clock                                SS          TT          FF          Run
 ===================================  ==========  ==========  ==========  =====
-``core_clk``                         299 to 577  239 to 440  205 to 363  R12
-``cpri_clk``                         398 to 511  305 to 389  252 to 319  R12
-``lane_clk0``, 2, 4, 6 (south row)   191 to 268  138 to 205  110 to 171  R12
-``lane_clk1``, 3, 5, 7 (north row)   368 to 457  287 to 362  241 to 310  R12
-``ring_clk``                         478 to 543  369 to 418  307 to 347  R12
-``scan_clk`` (shift mode)            623 to 906  481 to 683  401 to 567  R12
+``core_clk``                         299 to 577  239 to 440  205 to 363  R13
+``cpri_clk``                         398 to 511  305 to 389  252 to 319  R13
+``lane_clk0``, 2, 4, 6 (south row)   191 to 268  138 to 205  110 to 171  R13
+``lane_clk1``, 3, 5, 7 (north row)   368 to 457  287 to 362  241 to 310  R13
+``ring_clk``                         478 to 543  369 to 418  307 to 347  R13
+``scan_clk`` (shift mode)            623 to 906  481 to 683  401 to 567  R13
 ===================================  ==========  ==========  ==========  =====
 
 Inside each slice, the slice's own views give the insertion from its pin at
@@ -219,11 +222,11 @@ Inside each slice, the slice's own views give the insertion from its pin at
 ===========  ======  ======  ======  =====
 Clock        SS      TT      FF      Run
 ===========  ======  ======  ======  =====
-core_clk     315.8   236.3   191.0   R12
-cpri_clk     227.7   164.9   130.5   R12
-lane_clk     243.8   187.5   156.1   R12
-ring_clk     132.0   97.7    78.0    R12
-scan_clk     401.2   301.5   246.4   R12
+core_clk     315.8   236.3   191.0   R13
+cpri_clk     227.7   164.9   130.5   R13
+lane_clk     243.8   187.5   156.1   R13
+ring_clk     132.0   97.7    78.0    R13
+scan_clk     401.2   301.5   246.4   R13
 ===========  ======  ======  ======  =====
 
 Each corner's view joins two models, each written from one mode's
@@ -241,15 +244,15 @@ registers, which sign-off measured as:
 =============  ========  ========  ========  ======  =====
 Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 =============  ========  ========  ========  ======  =====
-``core_clk``   0.629     0.479     0.393     func    S15
-``cpri_clk``   0.580     0.444     0.365     func    S12
-``ring_clk``   0.519     0.399     0.330     func    S15
-``scan_clk``   0.866     0.657     0.539     shift   S15
+``core_clk``   0.521     0.399     0.330     func    S20
+``cpri_clk``   0.489     0.379     0.316     func    S20
+``ring_clk``   0.524     0.401     0.331     func    S20
+``scan_clk``   0.826     0.623     0.509     shift   S20
 =============  ========  ========  ========  ======  =====
 
 
 The gateway times its paths to and from the block with the Liberty view, whose
-arcs already hold these arrivals. Inside the block the flat check of R12
+arcs already hold these arrivals. Inside the block the flat check of R13
 meets the specification's insertion target at SS: ``core_clk`` 593.5 ps and
 ``cpri_clk`` 535.2 ps against 595 ps.
 
@@ -281,15 +284,20 @@ every data port and reset           shift   scan    0 to 2.0           0 to 2.0
 
 The tightest ports in sign-off:
 
-================================================  =========  ======  =====
-Path                                              Slack      Corner  Run
-================================================  =========  ======  =====
-``slot_strobe`` to the slot timer (setup)         +80.0 ps   SS      S15
-``cpri4_iq[19]`` output (setup)                   +248.9 ps  SS      S15
-``cpri7_iq[9]`` output (hold)                     +173.2 ps  FF      S15
-``scan_out[4]`` output, shift (hold)              +131.2 ps  FF      S15
-``scan_in[19]`` to slice 4, shift (setup)         +0.74 ns   SS      S15
-================================================  =========  ======  =====
+================================================  ==========  ======  =====
+Path                                              Slack       Corner  Run
+================================================  ==========  ======  =====
+``slot_strobe`` to the slot timer (setup)         +151.1 ps   TT      S20
+``cpri6_iq[21]`` output (setup)                   +252.8 ps   SS      S20
+``cpri7_iq[27]`` output (hold)                    +209.7 ps   FF      S20
+``scan_out[4]`` output, shift (hold)              +150.2 ps   FF      S20
+``scan_in[19]`` to slice 4, shift (setup)         +1.007 ns   SS      S20
+================================================  ==========  ======  =====
+
+At SS the ``slot_strobe`` path is not S20's worst setup item (+42.1 ps,
+inside the deskew), so its figure there is only known to be larger; the
+flow's own timing gave it +32.3 ps with its extra 25 ps of setup margin
+(R13, ``build/b2c_top/reports/eco_setup_func_slow.txt``).
 
 
 Scan
@@ -444,18 +452,21 @@ Item                                    Limit     Measured, SS  Run
 ======================================  ========  ============  ==================================
 core_clk insertion, port to register    595 ps    734.5 ps      ``make flat-timing``, R9 (0f50a78)
 cpri_clk insertion, port to register    595 ps    659.0 ps      ``make flat-timing``, R9 (0f50a78)
-core_clk insertion, port to register    595 ps    593.5 ps      ``make flat-timing``, R12 (b9e3e23)
-cpri_clk insertion, port to register    595 ps    535.2 ps      ``make flat-timing``, R12 (b9e3e23)
+core_clk insertion, port to register    595 ps    593.5 ps      ``make flat-timing``, R13 (dc59f82)
+cpri_clk insertion, port to register    595 ps    535.2 ps      ``make flat-timing``, R13 (dc59f82)
 ======================================  ========  ============  ==================================
 
-R12, on main after release 1.0, meets both with the new clock trees, with
-1.5 ps in hand on ``core_clk``, and every other clock target, the Gray buses,
-and setup and hold in both modes pass at SS, TT and FF. R12 has not yet been
-through ``make signoff``. Until it is, and is released, release 1.0 is the
-signed-off block: both its levels pass the sign-off command (S14 and S15),
-but it is not signed off as a whole.
+R13 meets both with the new clock trees, with 1.5 ps in hand on
+``core_clk``, and every other clock target, the Gray buses, and setup and
+hold in both modes pass at SS, TT and FF. ``make signoff`` on its commit
+signed off both levels (S19 and S20, SIGNOFF PASS) and passed every check of
+our own, so the block is signed off as a whole at dc59f82. One item stays
+open as a fault of the sign-off command: its extraction gives the trunk's
+0.160 um wires the resistance and capacitance of the default width, so its
+timing of the trunk is slower than the layout. The flat check, on the
+flow's extraction at the drawn width, stands in for it.
 
 The following were not checked: antenna rules, which the kit does not have
-(S14, S15), and SRAM timing beyond a typical view, which sign-off marks as
+(S19, S20), and SRAM timing beyond a typical view, which sign-off marks as
 estimates. The kit's SRAMs are abstract views without layout, so their cells
 in the GDS are empty and the GDS cannot go to a foundry as it is.
