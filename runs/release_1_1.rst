@@ -147,9 +147,46 @@ At TT ``core_clk`` insertion is 449.9 ps and at FF 369.5 ps; hold at FF is
 no slew limit on clock paths; sign-off's own clock-pin slew limit (60 ps at
 TT) passes (above).
 
+Pictures
+--------
+
+.. image:: ../doc/layout_top.png
+   :width: 600
+   :alt: routed top of R13 with its eight slices in four columns of two
+
+The routed top of R13 (``make doc/layout_top.png``): the eight slices in
+four columns of two, each slice's four symbol buffers beside it, and the
+middle band with the deskew SRAMs and the two weight banks.
+
+.. image:: ../doc/clock_trunk_top.png
+   :width: 600
+   :alt: the core_clk trunk of R13 from the south pin to the eight slice pins and the root mux copies
+
+The ``core_clk`` trunk of R13 (``make doc/clock_trunk_top.png``), drawn
+byte-equal to R12's: from the pin to the die's middle, the H-tree of
+0.160 um wires to the slices' clock pins, and the legs to the nine copies of
+the root mux. The routed slice is ``doc/layout_slice.png``, unchanged since
+R12.
+
 Release runs
 ------------
 
 ``make release`` (``signoff run signoff/NAME.toml --release`` at each level,
-without ``--record``) runs on the commit that adds S19's and S20's record,
-in the record run's build folder. Not run yet at the time of writing.
+without ``--record``) runs on commit e9dd1d4, which adds S19's and S20's
+record and the documents to dc59f82, in the record run's build folder. The
+continuous-integration run of e9dd1d4 (``.ci/run`` on a clean clone with an
+empty HOME) passed beside it in 41 minutes.
+
+S21, the slice, 2,595 s::
+
+    PASS  rebuilt      7 of 7 items passed, 8 s
+    PASS  coverage     23 of 23 items passed, 369 s
+    PASS  slack        45 of 45 items passed, 493 s
+    PASS  clocks       19 of 19 items passed, 1846 s
+    PASS  mutants      2 of 2 items passed, 2083 s
+    PASS  ir           2 of 2 items passed, 2595 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS b2c_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+S22, the top, reading S21 for its ``levels`` check: running at the time of
+writing.
