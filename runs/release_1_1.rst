@@ -188,5 +188,18 @@ S21, the slice, 2,595 s::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS b2c_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
-S22, the top, reading S21 for its ``levels`` check: running at the time of
-writing.
+S22, the top, 7,780 s, reading S21 for its ``levels`` check::
+
+    PASS  rebuilt      7 of 7 items passed, 10 s
+    PASS  electrical   13 of 13 items passed, 2276 s
+    PASS  slack        45 of 45 items passed, 2292 s
+    PASS  drc          3 of 3 items passed, 4169 s
+    PASS  clocks       13 of 13 items passed, 4439 s
+    PASS  lvs          7 of 7 items passed, 5383 s
+    PASS  routing      5 of 5 items passed, 7780 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS b2c_top: 31 passed; not applicable: frozen, antenna, faults
+
+``make release`` took 173 minutes in all and exited 0. Every recorded figure
+equals its record at both levels. e9dd1d4 is tagged ``release-1.1``.
