@@ -352,8 +352,11 @@ Reset               Domain              Minimum    Pin
 The domain resets are synchronized once in the top and reach every slice
 through three register stages of their own domain, so all slices leave
 reset in the same cycle. A lane reset goes to its slice unchanged and is
-synchronized there, so one lane can be reset while the others run. A bring-up
-runs as follows:
+synchronized there, so one lane can be reset while the others run. The
+first transfer after a release can come at the fourth ``lane_clk`` edge after
+``laneN_rst_n`` rises (a lane block), the eighth ``ring_clk`` cycle after
+``ring_rst_n`` rises (a ring packet) and the eighth core cycle after
+``core_rst_n`` rises (``slot_strobe``). A bring-up runs as follows:
 
 1. Start every clock and assert all resets for at least 100 ns.
 2. Release the resets before the first ring access to their domains. An
@@ -432,7 +435,10 @@ cycle. The antenna of output N is the ``ANTENNA`` value of slice N. All eight
 outputs of a block start their slot in the same CPRI cycle, ``OUT_OFFSET``
 cycles after the wrap of the block's CPRI slot counter. The block has no
 slot-start output, so the framer takes its slot boundary from its own slot
-timing and ``OUT_OFFSET`` is set to match it. Until ``DELAY`` samples have
+timing and ``OUT_OFFSET`` is set to match it. The first ``cpriN_valid`` of a
+slot is driven ``OUT_OFFSET + 14`` CPRI edges after the core edge that samples
+``slot_strobe``, ``OUT_OFFSET`` plus 14.4 to 14.9 CPRI cycles to the framer's
+edge that samples it, and the strobe's synchronizer can add one edge. Until ``DELAY`` samples have
 been written after a CPRI reset or a change of ``DELAY``, the outputs are
 zero.
 

@@ -94,8 +94,9 @@ Port                       Dir    Edge     Function
 ``bcast_data[255:0]``      in     north    eight samples or eight weights
 ``beam_valid``             out    north    deskew word valid
 ``beam_data[63:0]``        out    north    two samples, even subcarrier in 31:0
-``beam_tag[15:0]``         out    north    symbol and even subcarrier
-``beam_end``               out    north    end of a frame, with its FCS result
+``beam_tag[15:0]``         out    north    symbol in 15:12, even subcarrier in 11:0
+``beam_end``               out    north    end of a frame, in a cycle of its own after
+                                              its last word, with its FCS result
 ``beam_fcs_ok``            out    north    with ``beam_end``: 1 if the FCS passed
 ``sbuf_rd_en``             out    north    symbol-buffer read
 ``sbuf_rd_addr[9:0]``      out    north    buffer in 9:8, word in 7:0
@@ -135,18 +136,22 @@ Every reset is active low and asynchronous at the top ports. ``core_rst_n``,
 eight slices through three further register stages of their own domain, so every
 slice leaves reset in the same cycle. A lane reset goes to its slice unchanged
 and is synchronized there. The minimum length of every reset is 100 ns, which
-covers ten ring cycles and every synchronizer between two domains.
+covers ten ring cycles and every synchronizer between two domains. After a
+release, lane blocks are taken from the fourth ``lane_clk`` edge after
+``laneN_rst_n`` rises, the ring takes packets from the eighth ``ring_clk`` cycle
+after ``ring_rst_n`` rises, and ``slot_strobe`` is taken from the eighth core
+cycle after ``core_rst_n`` rises.
 
 ================  ============================================================
 Reset alone       Effect
 ================  ============================================================
 ``core_rst_n``    Core logic of the top and all slices returns to its reset
                   state, and every core register returns to its reset value.
-                  Both ends of each ingress and egress FIFO are flushed. No
-                  sample written into an egress FIFO before the reset is sent
-                  after it: from the 16th CPRI cycle after ``core_rst_n`` is
-                  asserted at the pin until the next slot start, a slice whose
-                  DELAY is 0 sends zero samples. The deskew memories are
+                  Both ends of each ingress and egress FIFO are flushed. From
+                  DELAY samples after the 16th CPRI cycle after ``core_rst_n``
+                  is asserted at the pin until the next slot start, a slice
+                  sends zero samples, so only the samples already in its delay
+                  line still leave. The deskew memories are
                   marked empty. Weight banks return to no live bank, so unit
                   rows are sent until the first commit.
 ``cpri_rst_n``    CPRI logic of the top and all slices is reset, the egress
@@ -155,12 +160,14 @@ Reset alone       Effect
                   output stream at the next ``slot_start``. Outputs are 0
                   until the next CPRI slot start.
 ``laneN_rst_n``   Lane N's parser and expander are reset and the ingress FIFO
-                  is flushed at both ends. A frame in progress is ended
-                  towards the top with a failed FCS, so its samples count as
-                  absent. Other lanes are not disturbed.
+                  is flushed at both ends. A frame in progress that has sent
+                  words towards the top is ended with a failed FCS, so its
+                  samples count as absent. Other lanes are not disturbed.
 ``ring_rst_n``    Ring nodes and their handshakes are reset and a packet in
-                  flight is lost. Registers that live in other domains keep
-                  their values.
+                  flight is lost. Those of its bytes that have already left
+                  ``ring_out_*`` form a partial packet, which the host
+                  discards. Registers that live in other domains keep their
+                  values.
 ================  ============================================================
 
 While a domain is in reset, no port of that domain accepts a transfer: the lane
@@ -192,7 +199,7 @@ Bytes                 Content
 6 + 6                 destination and source address (not checked)
 4 (optional)          VLAN tag ``81 00`` and two TCI bytes (skipped)
 2                     EtherType ``AE FE`` (eCPRI)
-4                     eCPRI header: ``10``, message type ``00`` (IQ data), payload size (2 bytes, not checked)
+4                     eCPRI header: ``10`` (not checked), message type ``00`` (IQ data), payload size (2 bytes, not checked)
 2 + 2                 PC_ID and SEQ_ID (not checked)
 1                     dataDirection (bit 7, 0 for uplink), payloadVersion, filterIndex
 1                     frameId (not checked)
@@ -237,6 +244,7 @@ mean pace of 11.5 cycles (``REL_PACE = 23``) 2 us of skew is 185 samples, so
 frames of up to 26 PRBs (312 samples) arriving any time from 2 us before their
 release onwards stay inside 512. At the fastest pace of 8 cycles 2 us is 266
 samples and frames must be at most 19 PRBs (228 samples) for the same skew.
+Until the first strobe after a core reset, lane samples are dropped and counted.
 
 Deskew and release
 ------------------
@@ -308,7 +316,7 @@ core reset comes after the first slot strobe, so a commit made before that strob
 applies to the first slot. A ring write to ``WROW_ADDR`` while no bank is free (a
 commit is pending) is refused and flags ``REFUSED``; writes to the staging
 registers ``WROW_b`` are always taken. A word address of 184 or more without the
-fill bit is refused. Until the first
+fill bit is refused and flags ``REFUSED``. Until the first
 swap after a core reset the row sender sends unit rows: antenna ``a`` gets
 weight 32,767 + 0j for beam ``a`` and zero for the others, so each antenna
 carries its own beam.
@@ -369,7 +377,8 @@ the buffer address. The slice's ports carry the buffer number (0 to 3) in bits
 
 Successive uplink symbols alternate between the sets, and successive uses of one
 set alternate between the plain and the swapped map, counted from the core
-reset. The layout in logical words is:
+reset. The first uplink symbol after a core reset uses set 0 with the plain map.
+The layout in logical words is:
 
 ============  ===========================================================
 Step          Logical layout
@@ -404,7 +413,10 @@ stages.
 
 A slice's first ``cpri_valid`` of a slot comes 8 CPRI cycles after
 ``cpri_start`` at its pin, and ``cpri_valid`` is then high every second cycle
-without a gap. Output sample ``j`` of the stream leaves with valid number
+without a gap. At the top, the first ``cpriN_valid`` of a slot is driven
+``OUT_OFFSET + 14`` CPRI edges after the core edge that samples ``slot_strobe``,
+which puts the CPRI edge that samples it ``OUT_OFFSET`` plus 14.4 to 14.9 CPRI
+cycles after that core edge. The strobe's synchronizer can add one edge. Output sample ``j`` of the stream leaves with valid number
 ``j + DELAY`` counted from the first, where ``DELAY`` (0 to 512) is the slice's
 programmed delay. After a CPRI reset or a change of ``DELAY`` the output is zero
 until ``DELAY`` samples have been written. If the egress FIFO is empty when a
@@ -489,8 +501,11 @@ Address    Name        Reset   Function
 ``300C``   PRB_DROP    RO      PRBs at 273 and above
 =========  ==========  ======  ==================================================
 
-Counters are 32 bits, saturate at the top and are cleared only by their domain's
-reset. A read of an address that is not listed returns status 3, and a write to a
+Counters other than VECTORS are 32 bits and saturate at the top. Every counter
+is cleared only by its domain's reset. A value outside a register's range is
+clamped for REL_PACE, TDD_PERIOD, OUT_OFFSET and DELAY, and cut to the field's
+width for REL_OFFSET, OUT_START, UL_MASK_i and ANTENNA. A read of WROW_ADDR or
+BANK_CTRL returns 0 with status 0. A read of an address that is not listed returns status 3, and a write to a
 read-only register returns status 1. Each frame counts in exactly one of FRAMES,
 FCS_ERR and FOREIGN: a failed FCS, a control error or a truncated frame counts in
 FCS_ERR even if the frame is also foreign. PRB_DROP counts every PRB at 273 or
