@@ -1,8 +1,10 @@
 // Slot timing: slot counter, symbol starts of the release and the slices' slot_start
 //
-// The slot counter restarts at each registered slot strobe and wraps by itself
-// after 531,250 cycles. The release timeline starts REL_OFFSET cycles into each
-// slot and announces every symbol at T(s), with its uplink bit from the slot's
+// The slot counter starts at the first registered slot strobe after the reset,
+// restarts at each later strobe and wraps by itself after 531,250 cycles. A
+// strobe up to 64 cycles after a wrap restarts the count inside the slot that
+// the wrap began. The release timeline starts REL_OFFSET cycles into each slot
+// and announces every symbol at T(s), with its uplink bit from the slot's
 // UL_MASK entry. OUT_START cycles into the slot a pulse goes to all slices.
 module b2c_slot_timing (
     input              clk,
@@ -73,14 +75,25 @@ module b2c_slot_timing (
     end
 
     // Slot counter
+    //
+    // A strobe inside the window after a wrap is the late strobe of the slot
+    // that the wrap began. It restarts the count without a new slot, and the
+    // fired flags keep the release timeline and slot_start from going twice.
+    localparam [19:0] WINDOW = 20'd64;
+
     reg [19:0] slot_cycle;
     reg        slot_running;
+    reg        wrap_window;
+    reg        release_fired;
+    reg        out_fired;
     reg [15:0] offset_latch;
     reg [18:0] out_start_latch;
     reg [13:0] slot_mask;
     reg [3:0]  pattern_next;
 
-    wire        slot_restart = strobe_q | (slot_cycle == SLOT_LAST);
+    wire        slot_wrap    = slot_running & (slot_cycle == SLOT_LAST);
+    wire        slot_restart = strobe_q | slot_wrap;
+    wire        slot_begin   = slot_wrap | (strobe_q & ~wrap_window);
     wire [4:0]  pattern_step = {1'b0, pattern_next} + 5'd1;
     wire [13:0] pattern_mask [0:15];
 
@@ -95,27 +108,39 @@ module b2c_slot_timing (
         if (!rst_n) begin
             slot_cycle <= 20'd0;
             slot_running <= 1'b0;
+            wrap_window <= 1'b0;
             pattern_next <= 4'd0;
             slot_count <= 32'd0;
-        end else if (slot_restart) begin
-            slot_cycle <= 20'd0;
-            slot_running <= 1'b1;
-            if (pattern_step >= tdd_period) begin
-                pattern_next <= 4'd0;
-            end else begin
-                pattern_next <= pattern_step[3:0];
-            end
-            if (slot_count != 32'hFFFF_FFFF) begin
-                slot_count <= slot_count + 32'd1;
-            end
         end else begin
-            slot_cycle <= slot_cycle + 20'd1;
+            if (slot_restart | ~slot_running) begin
+                slot_cycle <= 20'd0;
+            end else begin
+                slot_cycle <= slot_cycle + 20'd1;
+            end
+            if (strobe_q) begin
+                slot_running <= 1'b1;
+                wrap_window <= 1'b0;
+            end else if (slot_wrap) begin
+                wrap_window <= 1'b1;
+            end else if (slot_cycle == WINDOW - 20'd1) begin
+                wrap_window <= 1'b0;
+            end
+            if (slot_begin) begin
+                if (pattern_step >= tdd_period) begin
+                    pattern_next <= 4'd0;
+                end else begin
+                    pattern_next <= pattern_step[3:0];
+                end
+                if (slot_count != 32'hFFFF_FFFF) begin
+                    slot_count <= slot_count + 32'd1;
+                end
+            end
         end
     end
 
     // The slot's settings are taken at its start, so a write takes effect from the next slot
     always @(posedge clk) begin
-        if (slot_restart) begin
+        if (slot_begin) begin
             offset_latch <= rel_offset;
             out_start_latch <= out_start;
             slot_mask <= pattern_mask[pattern_next];
@@ -129,8 +154,10 @@ module b2c_slot_timing (
     reg [3:0]  symbol_next;
     reg        first_pending;
 
+    // Neither REL_OFFSET nor OUT_START reaches SLOT_LAST, so of the restarts
+    // only a strobe can fall on a matching cycle, and it holds the event back.
+    wire        timeline_go = slot_running & ~strobe_q & ~release_fired & (slot_cycle == {4'd0, offset_latch});
     wire [15:0] mask_padded = {2'b00, timeline_mask};
-    wire        timeline_go = slot_running & ~slot_restart & (slot_cycle == {4'd0, offset_latch});
     wire        symbol_hit  = timeline_on & (timeline_cycle == symbol_cycle(symbol_next));
     wire        next_uplink = mask_padded[symbol_next];
 
@@ -141,8 +168,14 @@ module b2c_slot_timing (
             timeline_on <= 1'b0;
             first_pending <= 1'b0;
             symbol_start <= 1'b0;
+            release_fired <= 1'b0;
         end else begin
             symbol_start <= symbol_soon;
+            if (slot_begin) begin
+                release_fired <= 1'b0;
+            end else if (timeline_go) begin
+                release_fired <= 1'b1;
+            end
             if (timeline_go) begin
                 timeline_on <= 1'b1;
                 first_pending <= 1'b1;
@@ -179,12 +212,20 @@ module b2c_slot_timing (
     reg       out_go;
     reg [7:0] slice_start;
 
+    wire out_hit = slot_running & ~strobe_q & ~out_fired & (slot_cycle == {1'b0, out_start_latch});
+
     always @(posedge clk) begin
         if (!rst_n) begin
             out_go <= 1'b0;
+            out_fired <= 1'b0;
             slice_start <= 8'd0;
         end else begin
-            out_go <= slot_running & ~slot_restart & (slot_cycle == {1'b0, out_start_latch});
+            out_go <= out_hit;
+            if (slot_begin) begin
+                out_fired <= 1'b0;
+            end else if (out_hit) begin
+                out_fired <= 1'b1;
+            end
             slice_start <= {8{out_go}};
         end
     end
