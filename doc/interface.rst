@@ -260,8 +260,17 @@ corrupted header can't replace samples that passed. When a frame ends with a
 passing FCS its pending words become present; when it fails, only the words it
 wrote are cleared.
 
-The slot timing counts core cycles from 0 to 531,249. Each ``slot_strobe``
-restarts the count at 0, and without a strobe the count wraps by itself.
+The slot timing counts core cycles from 0 to 531,249. The count starts at the
+first strobe after the core reset, and until then no slot runs: nothing is
+released, no row is fetched, ``slot_start`` stays low and SLOT_COUNT stays 0.
+Each later ``slot_strobe`` restarts the count at 0, and without a strobe the
+count wraps by itself. A strobe 1 to 64 core cycles after such a wrap is the
+late strobe of the slot that the wrap began. It restarts the count at 0 but
+begins no slot, so the TDD pattern does not step and the slot keeps the
+settings it took at the wrap. The slot's release start and ``slot_start`` are
+sent once: one sent before the late strobe is not repeated, and one still to
+come follows the restarted count. Any other strobe, an early one included,
+ends the slot and begins the next.
 
 Symbol ``s`` is released only if it is uplink in the TDD pattern. Pattern slot 0
 is the slot of the first strobe after the core reset. Its subcarrier
@@ -468,7 +477,9 @@ Address          Name          Reset  Function
 ``1004``         REL_PACE      23     release pace in half core cycles, 16 to 23 (clamped)
 ``1008``         OUT_START     0      core-side stream start after the slot start (0 to 524,287)
 ``100C``         TDD_PERIOD    1      TDD pattern length in slots (1 to 16)
-``1010``         SLOT_COUNT    RO     slots seen since reset
+``1010``         SLOT_COUNT    RO     slots begun since the core reset: one for each strobe and each
+                                      wrap of the count, none for a late strobe within 64 core cycles
+                                      of a wrap
 ``1040 + 4i``    UL_MASK_i     3FFF   uplink symbols of pattern slot i (bit s for symbol s), i = 0 to 15
 ``1080 + 4b``    WROW_b        0      staging row: weight for beam b, b = 0 to 7
 ``10A0``         WROW_ADDR     --     write: bits 7:0 = ``8g + a`` stores the staging row there in
