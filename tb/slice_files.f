@@ -1,0 +1,2 @@
+tb/b2c_tb_pkg.sv
+tb/b2c_slice_tb.sv
