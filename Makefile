@@ -160,7 +160,7 @@ $(eval $(call route_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(TOP_SHIFT_SDC),$(SRAM
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
-.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test latency-checks ci signoff release commit-views picture clean FORCE
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test latency-checks slice-test ci signoff release commit-views picture clean FORCE
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/grid.odb
@@ -249,6 +249,31 @@ $(LATENCY_DIR)/bench/bench: tb/latency_checks_tb.sv $(LATENCY_CHECKS)
 latency-checks: $(LATENCY_DIR)/bench/bench
 	$(LATENCY_DIR)/bench/bench $(LATENCY_ARGS)
 
+# Differential slice bench (tb/b2c_slice_tb.sv)
+# Each run compares a device slice with a reference slice of one multiplier
+# that takes a vector every 8 core cycles. The device's multipliers are a
+# parameter of the bench, so each count has a build of its own.
+SLICE_TEST_DIR := $(BUILD)/slice_test
+SLICE_TEST_RTL := $(SLICE_RTL) $(sort $(wildcard tb/models/*.v))
+SLICE_TEST_RUNS := same:1 pace4:2 pace5:2 pace8:2
+
+$(SLICE_TEST_DIR)/multipliers_%/bench: tb/slice_files.f $(SLICE_TEST_RTL) $(shell cat tb/slice_files.f 2>/dev/null)
+	rm -rf $(@D)
+	$(VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module b2c_slice_tb \
+	    -GDEVICE_MULTIPLIERS=$* -f tb/slice_files.f $(SLICE_TEST_RTL) -Mdir $(@D) -o bench
+
+# $(1) run, $(2) the device's multipliers
+define slice_run
+	$(SLICE_TEST_DIR)/multipliers_$(2)/bench +test=$(1) > $(SLICE_TEST_DIR)/$(1).log 2>&1 || true
+	grep -v '^- ' $(SLICE_TEST_DIR)/$(1).log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    && echo "$(1): BENCH PASS" || { echo "$(1): BENCH FAIL"; touch $(SLICE_TEST_DIR)/failed; }
+endef
+
+slice-test: $(foreach run,$(SLICE_TEST_RUNS),$(SLICE_TEST_DIR)/multipliers_$(lastword $(subst :, ,$(run)))/bench)
+	rm -f $(SLICE_TEST_DIR)/failed
+	$(foreach run,$(SLICE_TEST_RUNS),$(call slice_run,$(firstword $(subst :, ,$(run))),$(lastword $(subst :, ,$(run))))$(newline))
+	test ! -e $(SLICE_TEST_DIR)/failed
+
 include scripts/power.mk
 
 # Continuous integration, in this order
@@ -327,6 +352,6 @@ commit-views: views-slice pins-slice views-top pins-top
 	done
 
 clean:
-	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TEST_DIR)
+	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TEST_DIR) $(SLICE_TEST_DIR)
 
 FORCE:
