@@ -629,9 +629,9 @@ module b2c_slice_tb #(
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         choose_run();
-        $display("RUN %s: device with %0d multipliers, a vector every %0d core cycles from %0d before slot_start",
+        $display("RUN %s: device with WEIGHT_MULTIPLIERS %0d, a vector every %0d core cycles from %0d before slot_start",
                  test_name, DEVICE_MULTIPLIERS, pace[DEVICE], lead[DEVICE]);
-        $display("RUN %s: reference with 1 multiplier, a vector every %0d core cycles from %0d, %0d symbols, seed %0d",
+        $display("RUN %s: reference with WEIGHT_MULTIPLIERS 1, a vector every %0d core cycles from %0d, %0d symbols, seed %0d",
                  test_name, REFERENCE_PACE, lead[REFERENCE], symbols, seed);
         cpri_period_ns = core_period_ns * real'(SLOT_CORE_CYCLES) / real'(SLOT_CPRI_CYCLES);
         make_stimulus();
