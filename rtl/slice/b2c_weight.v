@@ -231,20 +231,39 @@ module b2c_weight #(
         end
     end
 
+    // Tag of the vector in the pipeline
+    // Each tag register loads when the last step of its vector reaches it and
+    // holds for one vector spacing. One multiplier gives the result five
+    // cycles after the last step, inside its 8-cycle spacing. Two give it six
+    // cycles after, against a 4-cycle spacing, so the pair stage carries the
+    // tag once more.
+    reg [15:0] done_tag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            done_tag <= 16'd0;
+        end else if (last_step) begin
+            done_tag <= vector_tag;
+        end
+    end
+
     // Sum over multipliers
     wire signed [SUM_WIDTH-1:0] sum_re;
     wire signed [SUM_WIDTH-1:0] sum_im;
     wire        [2:0]           sum_flags;
+    wire        [15:0]          sum_tag;
 
     generate
         if (M == 1) begin : g_one
             assign sum_re    = term_re[0];
             assign sum_im    = term_im[0];
             assign sum_flags = term_flags;
+            assign sum_tag   = done_tag;
         end else begin : g_two
             reg signed [33:0] pair_re;
             reg signed [33:0] pair_im;
             reg        [2:0]  pair_flags;
+            reg        [15:0] pair_tag;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -258,9 +277,18 @@ module b2c_weight #(
                 end
             end
 
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    pair_tag <= 16'd0;
+                end else if (term_flags[2] && term_flags[0]) begin
+                    pair_tag <= done_tag;
+                end
+            end
+
             assign sum_re    = pair_re;
             assign sum_im    = pair_im;
             assign sum_flags = pair_flags;
+            assign sum_tag   = pair_tag;
         end
     endgenerate
 
@@ -268,7 +296,6 @@ module b2c_weight #(
     reg signed [35:0] acc_re;
     reg signed [35:0] acc_im;
     reg               acc_done;
-    reg        [15:0] done_tag;
 
     wire signed [35:0] sum_re_wide = {{(36-SUM_WIDTH){sum_re[SUM_WIDTH-1]}}, sum_re};
     wire signed [35:0] sum_im_wide = {{(36-SUM_WIDTH){sum_im[SUM_WIDTH-1]}}, sum_im};
@@ -289,17 +316,6 @@ module b2c_weight #(
                 end
             end
             acc_done <= sum_flags[2] && sum_flags[0];
-        end
-    end
-
-    // The tag is taken at the last step and used at most six cycles later.
-    // Vectors come at least 8 cycles apart, so the next vector's last step
-    // cannot overwrite it first.
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            done_tag <= 16'd0;
-        end else if (last_step) begin
-            done_tag <= vector_tag;
         end
     end
 
@@ -326,7 +342,7 @@ module b2c_weight #(
             wt_valid <= acc_done;
             if (acc_done) begin
                 wt_sample <= {saturate(acc_re[35:15]), saturate(acc_im[35:15])};
-                wt_tag    <= done_tag;
+                wt_tag    <= sum_tag;
             end
         end
     end
