@@ -1,6 +1,7 @@
 // Symbol-buffer scheduler of the transform: set states, input writes, the transform's runs and port arbitration.
-// Each weighted sample is written into its word as a read-modify-write. When a
-// set's input is complete, the transform makes two runs over it on fixed
+// Each weighted sample is written into its word as a read-modify-write, which
+// is pipelined so that a new read may start while earlier ones are in flight.
+// When a set's input is complete, the transform makes two runs over it on fixed
 // schedules: pass 1 at one word per four cycles and pass 2 (both sub-passes)
 // at one word per two. Input and output reads and input writes take the port
 // cycles that the run leaves free.
@@ -237,18 +238,23 @@ module b2c_ifft_sched (
     wire [9:0]  sample_address = word_address(sample_set, sample_swapped, sample_bin[11:9], sample_bin[5:0]);
 
     // Input queue
+    // An entry stays until its read data is one cycle away, so the entries
+    // from queue_head up to queue_issue are the reads in flight and those from
+    // queue_issue to queue_tail wait for a read.
     reg  [9:0]  queue_address [0:3];
     reg  [2:0]  queue_slot [0:3];
     reg  [31:0] queue_sample [0:3];
     reg  [7:0]  queue_keep [0:3];
     reg  [3:0]  queue_last;
     reg  [1:0]  queue_head;
+    reg  [1:0]  queue_issue;
     reg  [1:0]  queue_tail;
     reg  [2:0]  queue_count;
+    reg  [2:0]  queue_waiting;
 
     wire        queue_push = sample_ok & (queue_count != QUEUE_DEPTH);
     wire        queue_pop;
-    wire [9:0]  head_address = queue_address[queue_head];
+    wire [9:0]  issue_address = queue_address[queue_issue];
 
     // Runs
     reg  [1:0]         run;
@@ -506,8 +512,8 @@ module b2c_ifft_sched (
 
     // Input reads, merges and writes: a read takes a cycle with no transform
     // read and no transform write five cycles later, when its merged word is
-    // written
-    reg        in_flight;
+    // written. Its port cycle must also miss the write of an earlier input
+    // word in the same buffer, which the top would answer with zeros.
     reg        flight_last;
     reg [9:0]  flight_address;
     reg [1:0]  read_source [0:3];
@@ -518,7 +524,8 @@ module b2c_ifft_sched (
 
     wire merge_arrives = data_source == SOURCE_INPUT;
 
-    wire input_read = (queue_count != 3'd0) & ~in_flight & ~transform_read & ~transform_write_soon;
+    wire input_clash = merge_arrives & (flight_address[9:8] == issue_address[9:8]);
+    wire input_read = (queue_waiting != 3'd0) & ~input_clash & ~transform_read & ~transform_write_soon;
 
     reg  out_pending;
     reg  [4:0] out_wait;
@@ -528,7 +535,7 @@ module b2c_ifft_sched (
     wire input_read_now = input_read & ~output_first;
     wire output_read = output_ready & ~input_read_now;
 
-    assign queue_pop = input_read_now;
+    assign queue_pop = read_source[3] == SOURCE_INPUT;
     assign write_engine = transform_write;
 
 
@@ -552,7 +559,7 @@ module b2c_ifft_sched (
                 rd_addr <= read_address;
                 read_source[0] <= SOURCE_TRANSFORM;
             end else if (input_read_now) begin
-                rd_addr <= head_address;
+                rd_addr <= issue_address;
                 read_source[0] <= SOURCE_INPUT;
             end else if (output_read) begin
                 rd_addr <= out_rd_addr;
@@ -583,19 +590,15 @@ module b2c_ifft_sched (
     // The merged word is written in the cycle after its data arrives
     always @(posedge clk) begin
         if (!rst_n) begin
-            in_flight <= 1'b0;
             flight_address <= 10'd0;
             flight_last <= 1'b0;
             input_write <= 1'b0;
             input_write_last <= 1'b0;
             input_write_set <= 1'b0;
         end else begin
-            if (input_read_now) begin
-                in_flight <= 1'b1;
-                flight_address <= head_address;
+            if (queue_pop) begin
+                flight_address <= queue_address[queue_head];
                 flight_last <= queue_last[queue_head];
-            end else if (merge_arrives) begin
-                in_flight <= 1'b0;
             end
             input_write <= merge_arrives;
             input_write_last <= merge_arrives & flight_last;
@@ -604,7 +607,7 @@ module b2c_ifft_sched (
     end
 
     always @(posedge clk) begin
-        if (input_read_now) begin
+        if (queue_pop) begin
             merge_slot <= queue_slot[queue_head];
             merge_sample <= queue_sample[queue_head];
             merge_keep <= queue_keep[queue_head];
@@ -636,17 +639,23 @@ module b2c_ifft_sched (
         if (!rst_n) begin
             queue_last <= 4'd0;
             queue_head <= 2'd0;
+            queue_issue <= 2'd0;
             queue_tail <= 2'd0;
             queue_count <= 3'd0;
+            queue_waiting <= 3'd0;
         end else begin
             if (queue_push) begin
                 queue_last[queue_tail] <= sample_last;
                 queue_tail <= queue_tail + 2'd1;
             end
+            if (input_read_now) begin
+                queue_issue <= queue_issue + 2'd1;
+            end
             if (queue_pop) begin
                 queue_head <= queue_head + 2'd1;
             end
             queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+            queue_waiting <= queue_waiting + {2'd0, queue_push} - {2'd0, input_read_now};
         end
     end
 
@@ -734,7 +743,7 @@ module b2c_ifft_sched (
             busy <= running | transform_start | wt_valid | sample_valid
                     | (state[0] == STATE_TRANSFORM) | (state[1] == STATE_TRANSFORM)
                     | queue_push | (queue_count > {2'd0, queue_pop})
-                    | in_flight | input_read_now | merge_arrives | input_write
+                    | input_read_now | merge_arrives | input_write
                     | rd_en | (read_source[0] != SOURCE_NONE) | (read_source[1] != SOURCE_NONE)
                     | (read_source[2] != SOURCE_NONE) | (read_source[3] != SOURCE_NONE)
                     | (data_source != SOURCE_NONE) | out_pending | output_read | out_rd_valid | wr_en;
