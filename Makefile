@@ -209,7 +209,7 @@ check-floorplan-top: $(TOP_DIR)/placed.odb
 # slot boundary takes about 1 ms of simulated time). The fixed-latency checks
 # are bound in from their own files, which only simulation reads.
 TEST_DIR := $(BUILD)/test
-TEST_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v)) \
+TEST_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.v)) \
     $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v))
 TEST_RUNS := workload idle skew_ppm resets reset_min+seed=1 ring bank_swap
 LONG_RUNS := weights_slot delays
