@@ -95,9 +95,9 @@ set_max_delay -ignore_clock_latency 700 -to $ingress_sync
 set_false_path -hold -to $ingress_sync
 
 # An entry word is read only after the write pointer that covers it has
-# passed the synchronizer, and each side's reset reaches the other through a
-# synchronizer of its own, so one period of the receiving clock bounds every
-# other path.
+# passed the synchronizer and stays unchanged until it is read, and each
+# side's reset and flush handshake level reach the other through synchronizers
+# of their own, so one period of the receiving clock bounds every other path.
 set_max_delay -ignore_clock_latency 941.18 -from [get_clocks lane_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 2559.7 -from [get_clocks core_clk] -to [get_clocks lane_clk]

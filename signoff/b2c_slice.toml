@@ -100,7 +100,12 @@ reason = "Gray pointers of the two FIFOs, each bit from its launch register stra
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_q*", "u_egress_fifo.cpri_rst_q*", "u_lane_reset.stage2*"]
-reason = "each FIFO flushes both ends while either side is in reset, with the other side's reset synchronized"
+reason = "a reset of either side reaches the other end of each FIFO through a two-stage synchronizer as that end's flush request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.flush_pending*", "u_ingress_fifo.read_hold*", "u_egress_fifo.flush_pending*", "u_egress_fifo.read_hold*"]
+reason = "flush handshake levels of the two FIFOs, each from its launch register straight into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,7 +115,7 @@ reason = "request and acknowledge levels of the ring handshakes into the core, C
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress_fifo.g_entry*", "u_egress_fifo.entries*"]
-reason = "FIFO entries, read only once the write pointer that covers them has crossed"
+reason = "FIFO entries, read only once the write pointer that covers them has crossed, and changed only while uncovered or while the reader holds off a flush"
 
 [[crossing]]
 scheme = "qualified"
