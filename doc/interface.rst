@@ -162,7 +162,9 @@ Reset alone       Effect
 ``laneN_rst_n``   Lane N's parser and expander are reset and the ingress FIFO
                   is flushed at both ends. A frame in progress that has sent
                   words towards the top is ended with a failed FCS, so its
-                  samples count as absent. Other lanes are not disturbed.
+                  samples count as absent. Before that end marker the slice
+                  sends only words of the frame itself, in order. Other lanes
+                  are not disturbed.
 ``ring_rst_n``    Ring nodes and their handshakes are reset and a packet in
                   flight is lost. Those of its bytes that have already left
                   ``ring_out_*`` form a partial packet, which the host
@@ -432,7 +434,10 @@ until ``DELAY`` samples have been written. If the egress FIFO is empty when a
 sample is due, zero is sent and the underflow counter counts; if the slot's
 first sample is not at the head when ``cpri_start`` comes, the slice sends
 zeros for that slot, discards up to the next slot's first sample, and counts a
-misalignment.
+misalignment. A core reset empties the egress FIFOs while the CPRI side runs
+on. From the 16th CPRI cycle after the pin at the latest until the next slot's
+first sample, every sample is due from an empty FIFO, so it enters the stream
+as zero and counts once in UNDERFLOW.
 
 The core-side stream start ``slot_start`` is the top's slot timing delayed by
 ``OUT_START`` core cycles. The host sets ``OUT_START`` to come 200 to 400 core

@@ -187,6 +187,22 @@ and 2 x 10 ns for a ring handshake. A minimum reset length of 100 ns covers the
 longest of these, 20 ns, with a margin for the reset stages in the top and the
 stream restart, so it is the minimum for every reset.
 
+Each FIFO flushes through a handshake, so that the reader never sees an entry
+or the write pointer change under it. The writer stops at its flush request and
+raises ``flush_pending``. The reader stops at its own request, raises
+``read_hold`` and holds its pointer at 0. The writer clears its pointer and the
+entries only while it sees ``read_hold``, and the reader lets go once
+``flush_pending`` has fallen and the cleared write pointer has crossed. Both
+requests must last until the other side's level has crossed, at most four CPRI
+and four core cycles (20 ns) for a CPRI reset, which the 100 ns minimum covers.
+A shorter reset can end before the writer raises ``flush_pending``, and the
+writer then stays stopped until the next reset. After a lane reset the lane
+reset synchronizer releases at the 2nd lane edge after the pin rises, the
+parser takes blocks from the 3rd, and the handshake lets the ingress FIFO take
+writes from the 6th or 7th, depending on the phase of the core clock. The
+first entry of a frame whose start block comes on the 4th edge is written at
+the 15th edge at the earliest (8-bit mantissas, no VLAN tag).
+
 CPRI alignment
 --------------
 

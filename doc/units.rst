@@ -67,6 +67,25 @@ Signal                 Meaning
 ``b2c_ingress_fifo`` crosses these entries into ``core_clk`` with Gray pointers
 both ways, and ``b2c_beam_out`` sends one pair per core cycle on ``beam_*``.
 
+Both FIFOs flush through the same handshake, whose two levels cross through
+synchronizers of their own. The writer reports full and the reader empty from
+their own flush request until the handshake ends:
+
+=====================  ==========  ============================================
+Register               Domain      Meaning
+=====================  ==========  ============================================
+``flush_pending``      writer      set by the writer's flush request, cleared
+                                   once the request is gone and ``read_hold``
+                                   is seen
+``read_hold``          reader      set by the reader's flush request, cleared
+                                   once the request is gone, ``flush_pending``
+                                   is seen low and the write pointer seen is 0
+=====================  ==========  ============================================
+
+A flush request is the side's own reset or the other side's reset
+synchronized. The writer clears its pointer and the entries only while it sees
+``read_hold``, so a word that the reader takes is never one being cleared.
+
 The slice's broadcast input register (the fourth stage after the top's release
 register) runs on the free core clock. ``b2c_weight`` and ``b2c_ifft`` run on the
 gated core clock. ``b2c_weight`` gives one weighted sample per vector:
@@ -87,14 +106,14 @@ the egress FIFO:
 Signal                 Meaning
 =====================  ==========================================================
 ``eg_wr_valid``        an entry (only while ``eg_wr_ready``)
-``eg_wr_ready``        the FIFO has room
+``eg_wr_ready``        the FIFO has room and is not being flushed
 ``eg_wr_data[34:0]``   bit 34 first sample of a slot, 33 a whole symbol of zeros,
                        32 long prefix (with bit 33), 31:0 sample
 ``eg_flush``           the CPRI side is in reset: restart at the next ``slot_start``
 =====================  ==========================================================
 
 ``b2c_egress_fifo`` crosses the entries into ``cpri_clk`` with Gray pointers both
-ways. ``b2c_delay_line`` reads it on the CPRI sample cadence, applies ``DELAY``
+ways. Its parameter ``WIDTH`` (35) sets the entry width. ``b2c_delay_line`` reads it on the CPRI sample cadence, applies ``DELAY``
 and drives ``cpri_iq`` and ``cpri_valid``. ``b2c_ring_node`` passes ring packets
 and bridges to the core, CPRI and lane register buses.
 
