@@ -73,10 +73,12 @@ module b2c_egress_fifo #(
     );
 
     // eg_wr_ready is a register, so a write offered in the first cycle of a
-    // flush request is dropped here rather than let into the FIFO.
+    // flush request still goes in, with its pointer step. That entry is read
+    // like any other or cleared with the rest, and keeping the request out of
+    // push keeps it off the pointer and entry paths.
     wire       wr_flush      = !core_rst_n || !cpri_rst_in_core_n;
     wire       wr_stopped    = wr_flush || flush_pending || read_hold_in_core;
-    wire       push          = eg_wr_valid && eg_wr_ready && !wr_flush;
+    wire       push          = eg_wr_valid && eg_wr_ready;
     wire [4:0] wr_count_next = wr_count + {4'd0, push};
     wire [4:0] wr_gray_next  = to_gray(wr_count_next);
     wire       full_next     = wr_gray_next == {~rd_gray_in_core[4:3], rd_gray_in_core[2:0]};
