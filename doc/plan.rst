@@ -190,13 +190,13 @@ stream restart, so it is the minimum for every reset.
 Each FIFO flushes through a handshake, so that the reader never sees an entry
 or the write pointer change under it. The writer stops at its flush request and
 raises ``flush_pending``. The reader stops at its own request, raises
-``read_hold`` and holds its pointer at 0. The writer clears its pointer and the
+``read_hold`` and holds its pointer at 0. It also raises ``read_hold`` while
+it sees ``flush_pending``, so a request that the reader's own synchronizer
+missed still completes the handshake. The writer clears its pointer and the
 entries only while it sees ``read_hold``, and the reader lets go once
-``flush_pending`` has fallen and the cleared write pointer has crossed. Both
-requests must last until the other side's level has crossed, at most four CPRI
-and four core cycles (20 ns) for a CPRI reset, which the 100 ns minimum covers.
-A shorter reset can end before the writer raises ``flush_pending``, and the
-writer then stays stopped until the next reset. After a lane reset the lane
+``flush_pending`` has fallen and the cleared write pointer has crossed. A
+handshake takes at most four CPRI and four core cycles (20 ns) for a CPRI
+reset, which the 100 ns minimum covers. After a lane reset the lane
 reset synchronizer releases at the 2nd lane edge after the pin rises, the
 parser takes blocks from the 3rd, and the handshake lets the ingress FIFO take
 writes from the 6th or 7th, depending on the phase of the core clock. The

@@ -145,7 +145,7 @@ module b2c_egress_fifo #(
     assign rd_data  = entries[rd_count[3:0]];
 
     always @(posedge cpri_clk) begin
-        if (rd_flush) begin
+        if (rd_flush || flush_pending_in_cpri) begin
             read_hold <= 1'b1;
         end else if (!flush_pending_in_cpri && wr_gray_in_cpri == 5'd0) begin
             read_hold <= 1'b0;

@@ -2,7 +2,7 @@
 //
 // A flush is a handshake between the two ends. The writer stops at its flush
 // request and raises flush_pending, the reader stops at its own and raises
-// read_hold, and only while the writer sees read_hold does it clear its pointer
+// read_hold (also whenever it sees flush_pending), and only while the writer sees read_hold does it clear its pointer
 // and the entries. The reader lets go once flush_pending has fallen and the
 // cleared pointer has crossed, so no entry or pointer changes while it is read.
 module b2c_ingress_fifo (
@@ -168,7 +168,7 @@ module b2c_ingress_fifo (
     assign {rd_end, rd_fcs_ok, rd_pairs, rd_tag, rd_data} = entry_word[rd_count[2:0]];
 
     always @(posedge core_clk) begin
-        if (rd_flush) begin
+        if (rd_flush | flush_pending_in_core) begin
             read_hold <= 1'b1;
         end else if (~flush_pending_in_core & (wr_gray_in_core == 4'd0)) begin
             read_hold <= 1'b0;
