@@ -160,7 +160,7 @@ $(eval $(call route_stages,b2c_top,$(TOP_DIR),$(TOP_SDC),$(TOP_SHIFT_SDC),$(SRAM
 
 # Targets
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
-.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test latency-checks slice-test ci signoff release commit-views picture clean FORCE
+.PHONY: equiv-slice early check-floorplan check-floorplan-top test long-test repair-test latency-checks slice-test ci signoff release commit-views picture clean FORCE
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/grid.odb
@@ -214,6 +214,11 @@ TEST_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rt
 TEST_RUNS := workload idle skew_ppm resets reset_min+seed=1 ring bank_swap
 LONG_RUNS := weights_slot delays
 
+# Slot alignment, strobe timing, and lane and core resets at the top's ports,
+# one to two slots each
+REPAIR_RUNS := misalign late_first_strobe late_strobe+late=1 late_strobe+late=4 late_strobe+late=20 \
+    lane_reset_fifo core_reset_underflow
+
 $(TEST_DIR)/bench: tb/files.f $(TEST_RTL) $(shell cat tb/files.f 2>/dev/null)
 	rm -rf $(TEST_DIR)
 	$(VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module b2c_tb \
@@ -233,6 +238,11 @@ test: $(TEST_DIR)/bench
 long-test: $(TEST_DIR)/bench
 	rm -f $(TEST_DIR)/failed
 	$(foreach run,$(LONG_RUNS),$(call bench_run,$(run))$(newline))
+	test ! -e $(TEST_DIR)/failed
+
+repair-test: $(TEST_DIR)/bench
+	rm -f $(TEST_DIR)/failed
+	$(foreach run,$(REPAIR_RUNS),$(call bench_run,$(run))$(newline))
 	test ! -e $(TEST_DIR)/failed
 
 # The fixed-latency checks alone, against port models that take faults from
