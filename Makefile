@@ -240,9 +240,18 @@ long-test: $(TEST_DIR)/bench
 	$(foreach run,$(LONG_RUNS),$(call bench_run,$(run))$(newline))
 	test ! -e $(TEST_DIR)/failed
 
+# These runs go side by side, one core each, since each takes one to three
+# minutes
+repair_log = $(TEST_DIR)/$$(echo $$run | tr '+=' '__').log
 repair-test: $(TEST_DIR)/bench
 	rm -f $(TEST_DIR)/failed
-	$(foreach run,$(REPAIR_RUNS),$(call bench_run,$(run))$(newline))
+	for run in $(REPAIR_RUNS); do \
+	    $(TEST_DIR)/bench +test=$${run//+/ +} +period_ns=0.94118 > $(repair_log) 2>&1 & \
+	done; wait
+	for run in $(REPAIR_RUNS); do \
+	    grep -v '^- ' $(repair_log) | grep BENCH | tail -1 | grep -q '^BENCH PASS' \
+	        && echo "$$run: BENCH PASS" || { echo "$$run: BENCH FAIL"; touch $(TEST_DIR)/failed; }; \
+	done
 	test ! -e $(TEST_DIR)/failed
 
 # The fixed-latency checks alone, against port models that take faults from
