@@ -7,7 +7,8 @@
 // its two samples from this read and the one before it, which gives every
 // DELAY from 0 to 512 the same latency and puts sample 0 on the pin 8 cycles
 // after cpri_start. A sample goes out as zero unless it was written after the
-// last reset, DELAY change or gate closure.
+// last reset, DELAY change or gate closure. A misaligned slot is sent as zeros
+// while we drop entries up to the next slot's first sample.
 module b2c_delay_line (
     input             clk,
     input             rst_n,
@@ -34,6 +35,7 @@ module b2c_delay_line (
     localparam [12:0] LAST_ZERO_LONG  = 13'd4447;
     localparam [9:0]  CLOSE_MARGIN    = 10'd4;
     localparam [9:0]  COUNT_LIMIT     = 10'd1023;
+    localparam [15:0] HALF_SLOT       = 16'd61440;
 
     // Slot start and frame phase
     reg       start;
@@ -67,6 +69,21 @@ module b2c_delay_line (
         end
     end
 
+    // CPRI cycles since the slot start, held at half a slot
+    reg [15:0] slot_cycle;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_cycle <= 16'd0;
+        end else if (start) begin
+            slot_cycle <= 16'd0;
+        end else if (slot_cycle != HALF_SLOT) begin
+            slot_cycle <= slot_cycle + 16'd1;
+        end
+    end
+
+    wire second_half = slot_cycle == HALF_SLOT;
+
     // Sample selection from the FIFO head
     reg        discard;
     reg [12:0] zero_index;
@@ -77,6 +94,10 @@ module b2c_delay_line (
     // A first entry that is already being expanded is not a new slot. A new
     // slot's first entry that arrives before cpri_start stays at the head,
     // and the samples sent as zeros meanwhile count as underflow.
+    // While we discard, a first entry in the first half of the slot is the
+    // misaligned slot's own late stream and is dropped. One in the second half
+    // belongs to the next slot and waits at the head for cpri_start. Discard
+    // stays set meanwhile, so the zeros of that wait are not underflow.
     wire        new_slot   = rd_data[34] && zero_index == 13'd0;
     wire        head_first = !rd_empty && new_slot;
     wire        head_zero  = rd_data[33];
@@ -85,7 +106,7 @@ module b2c_delay_line (
     wire        take_head  = read_slot && !rd_empty && (aligned || (!start && !discard && !new_slot));
     wire        take_data  = take_head && !head_zero;
     wire        zero_done  = take_head && head_zero && zero_index == zero_last;
-    wire        drop_head  = discard && !start && !rd_empty && !new_slot;
+    wire        drop_head  = discard && !start && !rd_empty && !(new_slot && second_half);
     wire        short      = read_slot && !start && !discard && (rd_empty || new_slot);
 
     assign rd_en = take_data || zero_done || drop_head;
