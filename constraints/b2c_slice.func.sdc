@@ -109,7 +109,8 @@ set egress_sync [get_pins {u_egress_fifo.u_sync_*_gray.stage1*/D}]
 set_max_delay -ignore_clock_latency 700 -to $egress_sync
 set_false_path -hold -to $egress_sync
 
-# Entry words and flush requests, as in the ingress FIFO.
+# Entry words and flush requests, as in the ingress FIFO, and the delay line's
+# discard level, which the core takes through a synchronizer of its own.
 set_max_delay -ignore_clock_latency 4069.01 -from [get_clocks core_clk] -to [get_clocks cpri_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cpri_clk]
 set_max_delay -ignore_clock_latency 941.18 -from [get_clocks cpri_clk] -to [get_clocks core_clk]

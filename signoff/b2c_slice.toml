@@ -113,6 +113,11 @@ from = ["u_ring_node.*handshake.req_level*", "u_ring_node.*handshake.ack_level*"
 reason = "request and acknowledge levels of the ring handshakes into the core, CPRI and lane domains"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_delay_line.discard*"]
+reason = "the delay line's discard level, from its register straight into a two-stage synchronizer in the core domain"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ingress_fifo.g_entry*", "u_egress_fifo.entries*"]
 reason = "FIFO entries, read only once the write pointer that covers them has crossed, and changed only while uncovered or while the reader holds off a flush"

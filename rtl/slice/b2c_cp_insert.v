@@ -1,14 +1,15 @@
 // Output stream of a slot: each symbol's cyclic prefix and its 4,096 time samples.
 // At slot_start we step through symbols 0 to 13, after the previous slot's
-// stream has ended. A symbol whose transform has
-// finished is read one word per eight samples through the transform's
-// scheduler (the prefix words twice) and sent sample by sample; any other
-// symbol is sent as one zero-symbol entry. The stream stops on eg_flush and
-// starts again at the next slot_start.
+// stream has ended, or at once while the CPRI side discards. A symbol whose
+// transform has finished is read one word per eight samples through the
+// transform's scheduler (the prefix words twice) and sent sample by sample;
+// any other symbol is sent as one zero-symbol entry. The stream stops on
+// eg_flush and starts again at the next slot_start.
 module b2c_cp_insert (
     input              clk,
     input              rst_n,
     input              slot_start,
+    input              cpri_discard,
 
     // Egress FIFO
     output             eg_wr_valid,
@@ -96,6 +97,7 @@ module b2c_cp_insert (
     wire [1:0] match;
     wire [1:0] ready_set;
     wire [1:0] begun_set;
+    wire [1:0] unsent_set;
 
     genvar set;
     generate
@@ -104,6 +106,8 @@ module b2c_cp_insert (
             assign match[set] = (set_symbol[4 * set + 3:4 * set] == symbol) & ~consumed[set];
             assign ready_set[set] = match[set] & (state == STATE_DONE) & (age[set] < AGE_LIMIT);
             assign begun_set[set] = match[set] & ((state == STATE_INPUT) | (state == STATE_TRANSFORM));
+            assign unsent_set[set] = (set_symbol[4 * set + 3:4 * set] > symbol)
+                                     | ((step == STEP_DECIDE) & (set_symbol[4 * set + 3:4 * set] == symbol));
         end
     endgenerate
 
@@ -139,9 +143,16 @@ module b2c_cp_insert (
 
     // A slot_start that comes while the previous slot is still streaming waits
     // for its end. The stream leads the CPRI side only by the FIFO, so cutting
-    // it at the pulse would lose the previous slot's last samples.
+    // it at the pulse would lose the previous slot's last samples. While the
+    // CPRI side discards, those samples are dropped anyway, and waiting would
+    // make the new stream late too, so we cut the running stream at once.
+    // A read granted as we cut returns while the new stream is still before
+    // its first wait, so it is ignored. The scheduler grants no other read
+    // until that one has returned.
     reg  restart_pending;
-    wire restart = ~eg_flush & (step == STEP_IDLE) & (slot_start | restart_pending);
+    wire idle = step == STEP_IDLE;
+    wire cut = slot_start & cpri_discard & ~idle;
+    wire restart = ~eg_flush & ((idle & (slot_start | restart_pending)) | cut);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -175,6 +186,10 @@ module b2c_cp_insert (
             seen_gen <= set_gen;
             if (step == STEP_DECIDE && symbol_due && !eg_flush && !restart) begin
                 consumed <= consumed | match;
+            end
+            // A cut stream leaves its sets as if it had sent every symbol
+            if (cut && !eg_flush) begin
+                consumed <= consumed | unsent_set;
             end
             if (seen_gen[0] != set_gen[0]) begin
                 consumed[0] <= 1'b0;

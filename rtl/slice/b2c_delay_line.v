@@ -21,6 +21,7 @@ module b2c_delay_line (
 
     output reg [31:0] cpri_iq,
     output reg        cpri_valid,
+    output reg        discard,
 
     input             reg_req,
     input             reg_write,
@@ -85,7 +86,6 @@ module b2c_delay_line (
     wire second_half = slot_cycle == HALF_SLOT;
 
     // Sample selection from the FIFO head
-    reg        discard;
     reg [12:0] zero_index;
     reg [31:0] sample;
     reg [31:0] underflow;

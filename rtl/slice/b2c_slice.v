@@ -357,11 +357,21 @@ module b2c_slice #(
     wire        eg_wr_ready;
     wire [34:0] eg_wr_data;
     wire        eg_flush;
+    wire        cpri_discard;
+    wire        cpri_discard_in_core;
+
+    // Discard level of the delay line
+    b2c_sync u_sync_discard (
+        .clk (core_root),
+        .d   (cpri_discard),
+        .q   (cpri_discard_in_core)
+    );
 
     b2c_cp_insert u_cp_insert (
         .clk            (core_root),
         .rst_n          (core_rst_q),
         .slot_start     (slot_start_q),
+        .cpri_discard   (cpri_discard_in_core),
         .rd_req         (out_rd_req),
         .rd_addr        (out_rd_addr),
         .rd_grant       (out_rd_grant),
@@ -415,6 +425,7 @@ module b2c_slice #(
         .rd_en      (eg_rd_en),
         .cpri_iq    (cpri_iq),
         .cpri_valid (cpri_valid),
+        .discard    (cpri_discard),
         .reg_req    (cpri_req),
         .reg_write  (cpri_write),
         .reg_addr   (cpri_addr),
