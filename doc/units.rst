@@ -113,9 +113,12 @@ Signal                 Meaning
 =====================  ==========================================================
 
 ``b2c_egress_fifo`` crosses the entries into ``cpri_clk`` with Gray pointers both
-ways. Its parameter ``WIDTH`` (35) sets the entry width. ``b2c_delay_line`` reads it on the CPRI sample cadence, applies ``DELAY``
-and drives ``cpri_iq`` and ``cpri_valid``. ``b2c_ring_node`` passes ring packets
-and bridges to the core, CPRI and lane register buses.
+ways. Its parameter ``WIDTH`` (35) sets the entry width. ``b2c_delay_line``
+reads it on the CPRI sample cadence, applies ``DELAY`` and drives ``cpri_iq``
+and ``cpri_valid``. While it discards a misaligned slot, its ``discard`` level
+reaches ``b2c_cp_insert`` through a two-stage synchronizer, and a ``slot_start``
+then cuts the running stream instead of waiting for its end. ``b2c_ring_node``
+passes ring packets and bridges to the core, CPRI and lane register buses.
 
 The core clock gate opens when the broadcast input register holds a transfer,
 the weighting pipeline is busy, or the transform or ``b2c_cp_insert`` needs the
