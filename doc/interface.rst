@@ -307,7 +307,9 @@ Kind       ``bcast_tag``                                ``bcast_data``
 1 row      group in 7:3, antenna in 2:0, 15:8 zero      weight for beam ``b`` in bits ``32b+31:32b``
 =========  ===========================================  =========================================
 
-Vectors of one symbol come in subcarrier order, at least 8 cycles apart. The
+Vectors of one symbol come in subcarrier order, at least 8 core cycles apart in
+a slice built with ``WEIGHT_MULTIPLIERS`` = 1 and at least 4 core cycles apart
+with 2. The
 row of antenna ``a`` for group ``g`` of a symbol arrives after the first vector
 of group ``g - 1`` of that symbol (for group 0, after the first vector of group
 22 of the previous uplink symbol) and before the first vector of group ``g``. A
@@ -412,7 +414,11 @@ Each slice's output stream for a slot is symbols 0 to 13, each as its last
 ``CP`` samples followed by all 4,096 (``CP`` = 352 for symbol 0, 288 otherwise).
 The core side starts a slot's stream at ``slot_start`` and keeps its egress FIFO
 full. A symbol whose transform has finished is sent; any other symbol is sent as
-zeros, and counted as starved if its input had begun.
+zeros, and counted as starved if its input had begun. A ``slot_start`` that
+comes before the previous slot's stream has been written into the FIFO waits for
+that stream's end. While the slice discards after a misalignment (below), a
+``slot_start`` instead ends the running stream at once and starts the new slot's
+stream, and the symbols that the ended stream had not reached are not sent.
 
 The top's CPRI timing unit synchronizes the slot strobe into ``cpri_clk`` once:
 the first synchronized strobe after the CPRI reset starts a free-running counter
@@ -427,14 +433,26 @@ A slice's first ``cpri_valid`` of a slot comes 8 CPRI cycles after
 without a gap. At the top, the first ``cpriN_valid`` of a slot is driven
 ``OUT_OFFSET + 14`` CPRI edges after the core edge that samples ``slot_strobe``,
 which puts the CPRI edge that samples it ``OUT_OFFSET`` plus 14.4 to 14.9 CPRI
-cycles after that core edge. The strobe's synchronizer can add one edge. Output sample ``j`` of the stream leaves with valid number
-``j + DELAY`` counted from the first, where ``DELAY`` (0 to 512) is the slice's
-programmed delay. After a CPRI reset or a change of ``DELAY`` the output is zero
-until ``DELAY`` samples have been written. If the egress FIFO is empty when a
-sample is due, zero is sent and the underflow counter counts; if the slot's
-first sample is not at the head when ``cpri_start`` comes, the slice sends
-zeros for that slot, discards up to the next slot's first sample, and counts a
-misalignment. A core reset empties the egress FIFOs while the CPRI side runs
+cycles after that core edge. The strobe's synchronizer can add one edge.
+
+Output sample ``j`` of the stream leaves with valid number ``j + DELAY``
+counted from the first, where ``DELAY`` (0 to 512) is the slice's programmed
+delay. After a CPRI reset or a change of ``DELAY`` the output is zero until
+``DELAY`` samples have been written. If the egress FIFO is empty when a sample
+is due, zero is sent and the underflow counter counts.
+
+If the slot's first sample is not at the head when ``cpri_start`` comes, the
+slice sends zeros for that slot, counts a misalignment and discards the entries
+that reach the head. A slot's first sample that reaches the head less than
+61,440 CPRI cycles (half a slot) after that ``cpri_start`` belongs to the
+misaligned slot's own late stream and is discarded with it. The first one that
+reaches the head later ends the discard and waits there, so the next slot is
+sent aligned with its own samples. The zeros of a misaligned slot do not count
+as underflow. A stream that starts half a slot or more after its ``cpri_start``
+is taken for the next slot's, and a stream that much early is discarded after a
+misalignment; both lie far outside the timing of ``OUT_START`` below.
+
+A core reset empties the egress FIFOs while the CPRI side runs
 on. From the 16th CPRI cycle after the pin at the latest until the next slot's
 first sample, every sample is due from an empty FIFO, so it enters the stream
 as zero and counts once in UNDERFLOW.
