@@ -455,7 +455,8 @@ misalignment; both lie far outside the timing of ``OUT_START`` below.
 A core reset empties the egress FIFOs while the CPRI side runs
 on. From the 16th CPRI cycle after the pin at the latest until the next slot's
 first sample, every sample is due from an empty FIFO, so it enters the stream
-as zero and counts once in UNDERFLOW.
+as zero and counts once in UNDERFLOW, except while the slice discards after a
+misaligned slot start.
 
 The core-side stream start ``slot_start`` is the top's slot timing delayed by
 ``OUT_START`` core cycles. The host sets ``OUT_START`` to come 200 to 400 core
