@@ -106,6 +106,41 @@ while {$found} {
 }
 puts "eco: $removed buffers without a load removed"
 
+# Hold chains on the slice's core inputs
+# The tree stage repairs hold on the inputs before the trees below the root
+# muxes are built again from scan_clk, so it saw up to 280 ps of hold to mend
+# there that the routed slice does not have, and put four HB4 cells on each
+# broadcast input. The routed slice then kept 170 ps of hold slack at FF on
+# bcast_data[31], while the chain took 450 ps at SS of the path that the top
+# times into the slice pin: the top missed setup there by 70 ps (layout R14's
+# first run). The hold buffers straight behind each input's port buffer are
+# taken out here, and the repair below puts back what the routed timing needs.
+if {[info exists trim_hold_inputs]} {
+    set chains {}
+    foreach port [get_ports $trim_hold_inputs] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        while {$net ne "NULL"} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
+                break
+            }
+            set inst [[lindex $loads 0] getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} $master]} {
+                lappend chains [$inst getName]
+                lappend fed_nets [$net getName] [[[$inst findITerm Y] getNet] getName]
+            } elseif {![string match input* [$inst getName]]} {
+                break
+            }
+            set net [[$inst findITerm Y] getNet]
+        }
+    }
+    if {[llength $chains]} {
+        remove_buffers {*}$chains
+    }
+    puts "eco: [llength $chains] hold buffers taken off the inputs"
+}
+
 # Clock parts balanced again on the extracted wires
 # At the top each part of the core clock's registers was balanced at the tree
 # stage on estimated wires, which put the parts 40 ps apart once routed (run

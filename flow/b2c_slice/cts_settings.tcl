@@ -38,6 +38,9 @@ set filler_cells {
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }
 
+# Core inputs whose hold chains the ECO stage takes off before its repair
+set trim_hold_inputs {bcast_valid bcast_kind bcast_tag[*] bcast_data[*] sbuf_rd_data[*] slot_start}
+
 # Root muxes
 # A second builder's buffer below a root mux that drives one goes (1), or
 # stays (0).
