@@ -316,6 +316,8 @@ ci:
 	$(SIGNOFF) run signoff/b2c_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_slice.ci
 	$(SIGNOFF) run signoff/b2c_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/b2c_top.ci
 	$(MAKE) -f tests/cases/latency_bad/Makefile
+	$(MAKE) repair-test
+	$(MAKE) slice-test
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) early
