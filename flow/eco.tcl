@@ -114,7 +114,8 @@ puts "eco: $removed buffers without a load removed"
 # bcast_data[31], while the chain took 450 ps at SS of the path that the top
 # times into the slice pin: the top missed setup there by 70 ps (layout R14's
 # first run). The hold buffers straight behind each input's port buffer are
-# taken out here, and the repair below puts back what the routed timing needs.
+# taken out here, along each input's single-load path to its first register,
+# and the repair below puts back what the routed timing needs.
 if {[info exists trim_hold_inputs]} {
     set chains {}
     foreach port [get_ports $trim_hold_inputs] {
@@ -125,14 +126,15 @@ if {[info exists trim_hold_inputs]} {
                 break
             }
             set inst [[lindex $loads 0] getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} $master]} {
-                lappend chains [$inst getName]
-                lappend fed_nets [$net getName] [[[$inst findITerm Y] getNet] getName]
-            } elseif {![string match input* [$inst getName]]} {
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} {
                 break
             }
-            set net [[$inst findITerm Y] getNet]
+            if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend chains [$inst getName]
+                lappend fed_nets [$net getName] [[$output getNet] getName]
+            }
+            set net [$output getNet]
         }
     }
     if {[llength $chains]} {
