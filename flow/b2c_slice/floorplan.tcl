@@ -20,6 +20,9 @@ foreach inst [$block getInsts] {
 set sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
+if {[info exists outline_rows]} {
+    set rows $outline_rows
+}
 set core_height [expr {$rows * $row_height}]
 set die_x [expr {$core_width + 2 * $core_margin}]
 set die_y [expr {$core_height + 2 * $core_margin}]

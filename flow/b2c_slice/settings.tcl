@@ -8,6 +8,9 @@
 # target over cells and the SRAM.
 set utilization 0.56
 set die_width 200.0
+# The outline was fixed at RTL freeze from that target, 317 rows (199.962 x
+# 87.750 um), and later RTL keeps it.
+set outline_rows 317
 set core_margin 1.08
 set macro_halo 2.0
 set sram_south_gap 2.16

@@ -45,6 +45,10 @@ set core_width [expr {max($core_width, $least_width)}]
 
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
+if {[info exists outline_sites]} {
+    set sites $outline_sites
+    set rows $outline_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_x [expr {$core_width + 2 * $core_margin}]

@@ -6,6 +6,10 @@
 # four columns of two, with channels of at most 12 um between columns.
 set utilization 0.52
 set aspect_ratio 1.6
+# The outline was fixed at RTL freeze from that target, 16,208 sites by 2,026
+# rows (879.552 x 551.340 um), and later RTL keeps it.
+set outline_sites 16208
+set outline_rows 2026
 set core_margin 2.16
 set macro_halo 2.0
 set tap_distance 25
