@@ -96,9 +96,9 @@ set_max_delay -ignore_clock_latency 700 -to $ingress_sync
 set_false_path -hold -to $ingress_sync
 
 # An entry word is read only after the write pointer that covers it has
-# passed the synchronizer, and each side's reset reaches the other through a
-# synchronizer of its own, so one period of the receiving clock bounds every
-# other path.
+# passed the synchronizer and stays unchanged until it is read, and each
+# side's reset and flush handshake level reach the other through synchronizers
+# of their own, so one period of the receiving clock bounds every other path.
 set_max_delay -ignore_clock_latency 941.18 -from [get_clocks lane_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 2559.7 -from [get_clocks core_clk] -to [get_clocks lane_clk]
@@ -110,7 +110,8 @@ set egress_sync [get_pins {u_egress_fifo.u_sync_*_gray.stage1*/D}]
 set_max_delay -ignore_clock_latency 700 -to $egress_sync
 set_false_path -hold -to $egress_sync
 
-# Entry words and flush requests, as in the ingress FIFO.
+# Entry words and flush requests, as in the ingress FIFO, and the delay line's
+# discard level, which the core takes through a synchronizer of its own.
 set_max_delay -ignore_clock_latency 4069.01 -from [get_clocks core_clk] -to [get_clocks cpri_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cpri_clk]
 set_max_delay -ignore_clock_latency 941.18 -from [get_clocks cpri_clk] -to [get_clocks core_clk]
