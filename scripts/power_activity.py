@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Activity of one block in a simulation window, for the power check.
+"""Activity of a design in a simulation window, for the power check.
 
 Reads a SAIF file written from RTL simulation with the window's start given,
-and writes two files: a SAIF of the nets at the block's own level, ports
-among them, whose duration and low times are cut to the window, and a Tcl list of each register's activity
-at its netlist flop, found through the synthesis register record.
+and writes two files: a SAIF of the nets at the scope's own level, ports
+among them, whose duration and low times are cut to the window, and a Tcl
+list of each register's activity at its netlist flop, found through the
+synthesis register records. A record covers the scope's own registers, or
+those of one instance below it (INSTANCE=RECORD), such as each slice of the
+top, and the flops of an instance are named with its path.
 """
 
 import argparse
@@ -98,16 +101,50 @@ def saif_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+def read_record(path, prefix, cut, window, timescale):
+    """Returns (kept, [(instance, pin, per_second, duty)], [sources not simulated]) of one register record."""
+    kept = 0
+    mapped = []
+    missing = []
+    with open(path) as record:
+        for line in record:
+            if line.startswith("#") or not line.strip():
+                continue
+            columns = line.rstrip("\n").split("\t")
+            if len(columns) < 5:
+                raise SaifError(f"{path}: unread register record line: {line.strip()}")
+            source, fate, instance, pin, polarity = columns[:5]
+            if fate != "kept":
+                continue
+            kept += 1
+            fields = cut.get(prefix + source)
+            if fields is None:
+                missing.append(source)
+                continue
+            duty = fields.get("T1", 0) / window
+            if polarity == "inverted":
+                duty = 1.0 - duty
+            per_second = fields.get("TC", 0) / (window * timescale)
+            mapped.append((instance, pin, per_second, duty))
+    return kept, mapped, missing
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--saif", required=True)
-    parser.add_argument("--scope", required=True, help="instance path of the block, such as tb/dut/u_block")
+    parser.add_argument("--scope", required=True, help="instance path of the design, such as tb/dut")
     parser.add_argument("--start-ns", type=float, required=True)
     parser.add_argument("--window-ns", type=float, required=True)
-    parser.add_argument("--registers", required=True, help="synthesis register record (TSV)")
+    parser.add_argument("--registers", required=True, action="append",
+                        help="synthesis register record (TSV) of the scope, or INSTANCE=RECORD of an instance below it")
     parser.add_argument("--window-saif", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
+
+    blocks = []
+    for entry in args.registers:
+        instance, _, record = entry.rpartition("=")
+        blocks.append((instance, record))
 
     scope = args.scope.split("/")
     try:
@@ -119,11 +156,15 @@ def main():
         if not nets:
             raise SaifError(f"no net under {args.scope}")
         cut = {name: cut_to_window(fields, start, window) for name, fields in nets.items()}
+        records = []
+        for instance, record in blocks:
+            prefix = instance.replace("/", ".") + "." if instance else ""
+            records.append((instance, record) + read_record(record, prefix, cut, window, timescale))
     except (OSError, SaifError) as error:
         print(f"FAIL power_activity: {error}")
         return 1
 
-    # The nets at the block's own level, which hold its ports
+    # The nets at the scope's own level, which hold its ports
     ports = {name: fields for name, fields in cut.items() if "." not in name}
     with open(args.window_saif, "w") as out:
         out.write(f"(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )\n")
@@ -136,48 +177,31 @@ def main():
             out.write(f"({saif_name(name)} {times})\n")
         out.write(")\n" + ")\n" * len(scope) + ")\n")
 
-    # Registers: source name, flop instance, output pin and polarity
-    mapped = []
-    missing = []
-    kept = 0
-    with open(args.registers) as record:
-        for line in record:
-            if line.startswith("#") or not line.strip():
-                continue
-            columns = line.rstrip("\n").split("\t")
-            if len(columns) < 5:
-                print(f"FAIL power_activity: unread register record line: {line.strip()}")
-                return 1
-            source, fate, instance, pin, polarity = columns[:5]
-            if fate != "kept":
-                continue
-            kept += 1
-            fields = cut.get(source)
-            if fields is None:
-                missing.append(source)
-                continue
-            duty = fields.get("T1", 0) / window
-            if polarity == "inverted":
-                duty = 1.0 - duty
-            per_second = fields.get("TC", 0) / (window * timescale)
-            mapped.append((instance, pin, per_second, duty))
+    # Registers: block, flop instance, output pin, toggle rate and duty
     with open(args.tcl, "w") as out:
         out.write(f"# Register activity from {args.saif}, {args.window_ns} ns from {args.start_ns} ns\n")
         out.write(f"set activity_window_ns {args.window_ns}\n")
-        out.write(f"set activity_registers_kept {kept}\n")
+        out.write("set activity_blocks {\n")
+        for instance, record, kept, mapped, missing in records:
+            out.write(f"    {{{{{instance}}} {{{record}}} {kept} {len(mapped)}}}\n")
+        out.write("}\n")
         out.write("set activity_registers {\n")
-        for instance, pin, per_second, duty in mapped:
-            out.write(f"    {{{{{instance}}} {pin} {per_second:.6g} {duty:.6f}}}\n")
+        for instance, record, kept, mapped, missing in records:
+            for flop, pin, per_second, duty in mapped:
+                out.write(f"    {{{{{instance}}} {{{flop}}} {pin} {per_second:.6g} {duty:.6f}}}\n")
         out.write("}\n")
 
     print(f"{args.saif}: {len(nets)} nets under {args.scope}, {len(ports)} of them at its own level")
-    print(f"registers kept by synthesis: {kept}, found in the simulation: {len(mapped)}, not found: {len(missing)}")
-    for source in missing[:5]:
-        print(f"  not found: {source}")
-    if not mapped:
-        print("FAIL power_activity: no register of the record is in the simulation")
-        return 1
-    return 0
+    failed = False
+    for instance, record, kept, mapped, missing in records:
+        name = instance or args.scope
+        print(f"{name} ({record}): registers kept by synthesis: {kept}, found in the simulation: {len(mapped)}, not found: {len(missing)}")
+        for source in missing[:5]:
+            print(f"  not found: {source}")
+        if not mapped:
+            print(f"FAIL power_activity: no register of {record} is in the simulation under {name}")
+            failed = True
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

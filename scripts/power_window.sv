@@ -20,7 +20,7 @@ module power_window;
             // counts the time before the window as low time, so
             // scripts/power_activity.py cuts the file back to the window.
             $dumpfile(file_name);
-            $dumpvars(0, b2c_tb.dut.u_slice0);
+            $dumpvars(0, b2c_tb.dut);
             #(window_ns * 1ns);
             $dumpflush;
             $finish;
