@@ -1,47 +1,117 @@
-# Idle against full-load standard-cell power of the slice, run by openroad
-# with LEF_FILES, LIBERTY_FILES, NETLIST, SPEF, SDC, and FULL_ACTIVITY and
-# IDLE_ACTIVITY from scripts/power_activity.py (each beside its window SAIF)
+# Idle against full-load standard-cell power, run by openroad with DESIGN
+# (b2c_top, or b2c_slice alone), LEF_FILES, LIBERTY_FILES, NETLISTS, SPEF,
+# SDC, SCOPE, and FULL_ACTIVITY and IDLE_ACTIVITY from
+# scripts/power_activity.py (each beside its window SAIF). The top also takes
+# SLICES and SLICE_SPEF, which is read for each of them.
 
 package require json
 
 set limit 0.15
-set scope b2c_tb/dut/u_slice0
+set check idle_power
 
 proc stop {message} {
-    puts "FAIL idle_power: $message"
+    global check
+    puts "FAIL $check: $message"
     exit 1
 }
 
-foreach name {LEF_FILES LIBERTY_FILES NETLIST SPEF SDC FULL_ACTIVITY IDLE_ACTIVITY} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
+proc mw {watts} {
+    return [format %.4f [expr {1e3 * $watts}]]
+}
+
+foreach name {DESIGN LEF_FILES LIBERTY_FILES NETLISTS SPEF SDC SCOPE FULL_ACTIVITY IDLE_ACTIVITY} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         stop "the environment gives no $name"
     }
 }
-foreach file [concat $::env(LEF_FILES) $::env(LIBERTY_FILES) [list $::env(NETLIST) $::env(SPEF) $::env(SDC) $::env(FULL_ACTIVITY) $::env(IDLE_ACTIVITY)]] {
-    if {![file readable $file]} {
-        stop "cannot read $file"
+set design $::env(DESIGN)
+set scope $::env(SCOPE)
+set slices {}
+if {$design eq "b2c_slice"} {
+    set check idle_power_slice
+} elseif {$design eq "b2c_top"} {
+    foreach name {SLICES SLICE_SPEF} {
+        if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+            stop "the environment gives no $name"
+        }
+    }
+    set slices $::env(SLICES)
+} else {
+    stop "DESIGN is '$design', not b2c_top or b2c_slice"
+}
+set inputs [concat $::env(LEF_FILES) $::env(LIBERTY_FILES) $::env(NETLISTS) \
+    [list $::env(SPEF) $::env(SDC) $::env(FULL_ACTIVITY) $::env(IDLE_ACTIVITY)]]
+if {[llength $slices]} {
+    lappend inputs $::env(SLICE_SPEF)
+}
+foreach file $inputs {
+    if {![file readable $file] || [file size $file] == 0} {
+        stop "cannot read $file, or it is empty"
     }
 }
 
 # Design at the typical corner
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
+# The top keeps its slices as instances of their own module, so that each
+# slice's SPEF can be read at its path.
+if {[catch {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    foreach lib $::env(LIBERTY_FILES) {
+        read_liberty $lib
+    }
+    foreach netlist $::env(NETLISTS) {
+        read_verilog $netlist
+    }
+    if {[llength $slices]} {
+        link_design -hier $design
+    } else {
+        link_design $design
+    }
+} message]} {
+    stop "design: $message"
 }
-foreach lib $::env(LIBERTY_FILES) {
-    read_liberty $lib
+foreach slice $slices {
+    if {[get_cells -quiet $slice] eq "" || [get_property [get_cells $slice] is_hierarchical] != 1} {
+        stop "$design has no slice instance $slice"
+    }
 }
-read_verilog $::env(NETLIST)
-link_design b2c_slice
-read_spef $::env(SPEF)
+if {[catch {
+    read_spef $::env(SPEF)
+    foreach slice $slices {
+        read_spef -path $slice $::env(SLICE_SPEF)
+    }
+} message]} {
+    stop "parasitics: $message"
+}
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    stop "no summary in the parasitic annotation report"
+}
+if {$unannotated + $partial} {
+    stop "$unannotated drivers without parasitics and $partial partly without"
+}
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+if {[catch {read_sdc $::env(SDC)} message]} {
+    stop "constraints: $message"
+}
 set_propagated_clock [all_clocks]
 
+# SRAM macros, which report_power counts apart
+set macros [get_cells -hierarchical -quiet -filter "is_memory == 1" *]
+foreach cell [get_cells -hierarchical -quiet -filter "is_macro == 1" *] {
+    if {$cell ni $macros} {
+        lappend macros $cell
+    }
+}
+
 # Activity of one run: the ports from its window SAIF, then every register
-# that the register record maps to a flop output. A name with brackets may be
+# that a register record maps to a flop output. A name with brackets may be
 # stored escaped, so both spellings are tried.
 proc apply_activity {file} {
-    global scope
+    global scope slices
+    namespace delete activity
     namespace eval activity [list source $file]
     set saif [string map {.activity.tcl .window.saif} $file]
     if {$saif eq $file || ![file readable $saif]} {
@@ -56,26 +126,51 @@ proc apply_activity {file} {
             incr ports
         }
     }
-    set found 0
+
+    set expected [expr {[llength $slices] ? [concat [list {}] $slices] : [list {}]}]
+    set blocks [lmap entry $activity::activity_blocks {lindex $entry 0}]
+    if {[lsort $blocks] ne [lsort $expected]} {
+        stop "$file has register records for {$blocks}, not for {$expected}"
+    }
+    set found [dict create]
+    set kept 0
+    foreach entry $activity::activity_blocks {
+        dict set found [lindex $entry 0] 0
+        incr kept [lindex $entry 2]
+    }
     set lost {}
     foreach entry $activity::activity_registers {
-        lassign $entry instance pin per_second duty
-        set object [get_pins -quiet "$instance/$pin"]
+        lassign $entry block instance pin per_second duty
+        set prefix [expr {$block eq "" ? "" : "$block/"}]
+        set object [get_pins -quiet "$prefix$instance/$pin"]
         if {$object eq ""} {
-            set object [get_pins -quiet "[string map {[ \\[ ] \\]} $instance]/$pin"]
+            set object [get_pins -quiet "$prefix[string map {[ \\[ ] \\]} $instance]/$pin"]
         }
         if {$object eq ""} {
-            lappend lost $instance
+            lappend lost $prefix$instance
             continue
         }
         sta::set_power_pin_activity $object $per_second $duty
-        incr found
+        dict incr found $block
     }
-    return [list $ports [llength [get_ports *]] $found [llength $activity::activity_registers] $activity::activity_registers_kept $lost]
+    dict for {block count} $found {
+        if {$count == 0} {
+            stop "the register record of [expr {$block eq "" ? $scope : $block}] in $file maps no flop of the netlist"
+        }
+    }
+    if {[llength $lost]} {
+        stop "[llength $lost] flops of the register records are not in the netlist, such as [lindex $lost 0]"
+    }
+    set total [tcl::mathop::+ {*}[dict values $found]]
+    return [list $ports [llength [get_ports *]] $total [llength $activity::activity_registers] $kept]
 }
+namespace eval activity {}
 
-# Standard-cell power in W: the design total less SRAM macros and pads
+# Standard-cell power in W: the design total less SRAM macros and pads, and
+# each slice's share less its own macros. The macros found here must add up
+# to the report's, or the split would be wrong.
 proc standard_cell_power {} {
+    global macros slices
     with_output_to_variable report {report_power -format json -digits 6}
     if {[catch {json::json2dict $report} groups]} {
         stop "the power report does not parse: $groups"
@@ -86,32 +181,72 @@ proc standard_cell_power {} {
         }
     }
     set cells [expr {[dict get $groups Total total] - [dict get $groups Macro total] - [dict get $groups Pad total]}]
-    return [list $cells $groups]
+
+    set scene [sta::cmd_scene]
+    set macro_power [dict create]
+    set macro_total 0.0
+    foreach cell $macros {
+        set power [lindex [sta::instance_power $cell $scene] 3]
+        set macro_total [expr {$macro_total + $power}]
+        set owner [lindex [split [get_full_name $cell] /] 0]
+        dict lappend macro_power $owner $power
+    }
+    set reported [dict get $groups Macro total]
+    if {abs($macro_total - $reported) > 1e-4 * abs($reported) + 1e-9} {
+        stop "the [llength $macros] macros found draw [mw $macro_total] mW, the power report's macros [mw $reported] mW"
+    }
+    set split [dict create]
+    foreach slice $slices {
+        set power [lindex [sta::instance_power [get_cells $slice] $scene] 3]
+        if {[dict exists $macro_power $slice]} {
+            set power [expr {$power - [tcl::mathop::+ {*}[dict get $macro_power $slice]]}]
+        }
+        dict set split $slice $power
+    }
+    return [list $cells $groups $split]
 }
 
 set results {}
+set flops {}
 foreach {run file} [list full $::env(FULL_ACTIVITY) idle $::env(IDLE_ACTIVITY)] {
-    lassign [apply_activity $file] ports all_ports found mapped kept lost
-    lassign [standard_cell_power] power groups
-    dict set results $run $power
-    puts [format "INFO %s run (%s): %d of %d ports annotated from the SAIF, %d of %d registers set at their flops (%d kept by synthesis, %d flops not found)" \
-        $run $file $ports $all_ports $found $mapped $kept [llength $lost]]
-    puts [format "INFO %s run: standard cells %.4f mW (sequential %.4f, combinational %.4f, clock %.4f), SRAM macros %.4f mW left out" \
-        $run [expr {1e3 * $power}] [expr {1e3 * [dict get $groups Sequential total]}] [expr {1e3 * [dict get $groups Combinational total]}] \
-        [expr {1e3 * [dict get $groups Clock total]}] [expr {1e3 * [dict get $groups Macro total]}]]
-    if {[llength $lost]} {
-        stop "[llength $lost] flops of the register record are not in $::env(NETLIST), such as [lindex $lost 0]"
+    lassign [apply_activity $file] ports all_ports found mapped kept
+    lassign [standard_cell_power] power groups split
+    lappend flops $found
+    puts [format "INFO %s run (%s): %d of %d ports annotated from the SAIF, %d of %d registers set at their flops (%d kept by synthesis)" \
+        $run $file $ports $all_ports $found $mapped $kept]
+    puts [format "INFO %s run: standard cells %s mW (sequential %s, combinational %s, clock %s), SRAM macros %s mW left out" \
+        $run [mw $power] [mw [dict get $groups Sequential total]] [mw [dict get $groups Combinational total]] \
+        [mw [dict get $groups Clock total]] [mw [dict get $groups Macro total]]]
+    dict set results $run total $power
+    if {[llength $slices]} {
+        set in_slices [tcl::mathop::+ {*}[dict values $split]]
+        dict set results $run top [expr {$power - $in_slices}]
+        dict set results $run slices $in_slices
+        puts [format "INFO %s run: top cells %s mW, slices %s mW (%s)" $run [mw [expr {$power - $in_slices}]] [mw $in_slices] \
+            [join [lmap {slice watts} $split {string cat "$slice " [mw $watts]}] ", "]]
     }
 }
+if {[lindex $flops 0] != [lindex $flops 1]} {
+    stop "the runs set [lindex $flops 0] and [lindex $flops 1] flops, so one run would keep the other's activity on some"
+}
 
-puts "INFO activity comes from RTL simulation: only the slice's ports and its registers (through the synthesis register record) carry simulated toggles, and every other net's activity is propagated from them by the timer"
-set full [dict get $results full]
-set idle [dict get $results idle]
+puts "INFO activity comes from RTL simulation: only the ports of $design and its registers (through the synthesis register records) carry simulated toggles, and every other net's activity is propagated from them by the timer"
+set full [dict get $results full total]
+set idle [dict get $results idle total]
 if {$full <= 0} {
-    stop "full-load standard-cell power is [expr {1e3 * $full}] mW"
+    stop "full-load standard-cell power is [mw $full] mW"
+}
+if {[llength $slices]} {
+    foreach part {top slices} {
+        set part_full [dict get $results full $part]
+        set part_idle [dict get $results idle $part]
+        puts [format "INFO %s: idle %s mW against full load %s mW, %.1f%%" [expr {$part eq "top" ? "top cells" : "slices"}] \
+            [mw $part_idle] [mw $part_full] [expr {$part_full > 0 ? 100 * $part_idle / $part_full : 0}]]
+    }
 }
 set ratio [expr {$idle / $full}]
 set ok [expr {$ratio <= $limit}]
-puts [format "%s idle_power: idle %.4f mW against full load %.4f mW of standard-cell power, %.1f%% against at most %.0f%%" \
-    [expr {$ok ? "PASS" : "FAIL"}] [expr {1e3 * $idle}] [expr {1e3 * $full}] [expr {100 * $ratio}] [expr {100 * $limit}]]
+puts [format "%s %s: %s idle %s mW against full load %s mW of standard-cell power, %.1f%% against at most %.0f%%" \
+    [expr {$ok ? "PASS" : "FAIL"}] $check [expr {[llength $slices] ? "converter" : "slice alone"}] \
+    [mw $idle] [mw $full] [expr {100 * $ratio}] [expr {100 * $limit}]]
 exit [expr {$ok ? 0 : 1}]

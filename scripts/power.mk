@@ -1,9 +1,10 @@
-# Idle against full-load power of the slice, included by the Makefile after
-# its testbench section, whose RTL list it reuses
+# Idle against full-load power of the converter and of the slice alone,
+# included by the Makefile after its testbench section, whose RTL list it
+# reuses
 
 POWER_DIR ?= $(BUILD)/power
 POWER_BENCH := $(POWER_DIR)/bench/bench
-POWER_SCOPE := b2c_tb/dut/u_slice0
+POWER_SCOPE := b2c_tb/dut
 
 # Windows, as start and length in ns
 # The workload window lies in the release of symbol 1, while the transform
@@ -12,11 +13,16 @@ POWER_SCOPE := b2c_tb/dut/u_slice0
 WORKLOAD_WINDOW := 86000 2000
 IDLE_WINDOW := 16500 2000
 
-# Layout read, by default the slice's hand-off views
-POWER_NETLIST ?= $(SLICE_VIEWS_DIR)/b2c_slice.v
-POWER_SPEF ?= $(SLICE_VIEWS_DIR)/b2c_slice.spef
-POWER_SDC ?= constraints/b2c_slice.func.sdc
-POWER_REGISTERS ?= $(BUILD)/b2c_slice/registers.tsv
+# Layout read, by default the hand-off views of both levels
+POWER_TOP_NETLIST ?= $(TOP_VIEWS_DIR)/b2c_top.v
+POWER_TOP_SPEF ?= $(TOP_VIEWS_DIR)/b2c_top.spef
+POWER_TOP_SDC ?= constraints/b2c_top.func.sdc
+POWER_TOP_REGISTERS ?= $(BUILD)/b2c_top/registers.tsv
+POWER_SLICE_NETLIST ?= $(SLICE_VIEWS_DIR)/b2c_slice.v
+POWER_SLICE_SPEF ?= $(SLICE_VIEWS_DIR)/b2c_slice.spef
+POWER_SLICE_SDC ?= constraints/b2c_slice.func.sdc
+POWER_SLICE_REGISTERS ?= $(BUILD)/b2c_slice/registers.tsv
+POWER_SLICES := $(foreach number,0 1 2 3 4 5 6 7,u_slice$(number))
 
 $(POWER_BENCH): tb/files.f $(TEST_RTL) $(shell cat tb/files.f 2>/dev/null) scripts/power_window.sv
 	rm -rf $(POWER_DIR)/bench
@@ -24,6 +30,8 @@ $(POWER_BENCH): tb/files.f $(TEST_RTL) $(shell cat tb/files.f 2>/dev/null) scrip
 	    --top-module b2c_tb -f tb/files.f $(TEST_RTL) scripts/power_window.sv -Mdir $(POWER_DIR)/bench -o bench
 
 # $(1) run, $(2) window
+# The converter's activity covers the top's own registers and each slice's,
+# and the slice's alone those of u_slice0.
 define power_run
 $(POWER_DIR)/$(1).saif: $(POWER_BENCH)
 	rm -f $$@
@@ -32,27 +40,45 @@ $(POWER_DIR)/$(1).saif: $(POWER_BENCH)
 	grep -q '^POWER WINDOW' $(POWER_DIR)/$(1).log
 	test -s $$@
 
-$(POWER_DIR)/$(1).activity.tcl: $(POWER_DIR)/$(1).saif $(POWER_REGISTERS) scripts/power_activity.py
+$(POWER_DIR)/$(1).activity.tcl: $(POWER_DIR)/$(1).saif $(POWER_TOP_REGISTERS) $(POWER_SLICE_REGISTERS) scripts/power_activity.py
 	python3 scripts/power_activity.py --saif $$< --scope $(POWER_SCOPE) \
-	    --start-ns $(word 1,$(2)) --window-ns $(word 2,$(2)) --registers $(POWER_REGISTERS) \
+	    --start-ns $(word 1,$(2)) --window-ns $(word 2,$(2)) --registers $(POWER_TOP_REGISTERS) \
+	    $(foreach slice,$(POWER_SLICES),--registers $(slice)=$(POWER_SLICE_REGISTERS)) \
 	    --window-saif $(POWER_DIR)/$(1).window.saif --tcl $$@
+
+$(POWER_DIR)/$(1).slice.activity.tcl: $(POWER_DIR)/$(1).saif $(POWER_SLICE_REGISTERS) scripts/power_activity.py
+	python3 scripts/power_activity.py --saif $$< --scope $(POWER_SCOPE)/u_slice0 \
+	    --start-ns $(word 1,$(2)) --window-ns $(word 2,$(2)) --registers $(POWER_SLICE_REGISTERS) \
+	    --window-saif $(POWER_DIR)/$(1).slice.window.saif --tcl $$@
 endef
 
 $(eval $(call power_run,workload,$(WORKLOAD_WINDOW)))
 $(eval $(call power_run,idle,$(IDLE_WINDOW)))
 
-.PHONY: idle-power idle-power-bad
-idle-power: $(POWER_DIR)/workload.activity.tcl $(POWER_DIR)/idle.activity.tcl $(POWER_NETLIST) $(POWER_SPEF)
-	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" LIBERTY_FILES="$(call cell_libs,TT) $(SRAM_LIBS)" NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) SDC=$(POWER_SDC) \
-	    FULL_ACTIVITY=$(POWER_DIR)/workload.activity.tcl IDLE_ACTIVITY=$(POWER_DIR)/idle.activity.tcl \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/idle_power.tcl 2>&1 | tee $(POWER_DIR)/idle_power.log
+# One session: $(call power_session,LEVEL,FULL_ACTIVITY,IDLE_ACTIVITY)
+POWER_LIBRARIES = LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" LIBERTY_FILES="$(call cell_libs,TT) $(SRAM_LIBS)"
+POWER_b2c_top = DESIGN=b2c_top NETLISTS="$(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST)" SPEF=$(POWER_TOP_SPEF) \
+    SLICE_SPEF=$(POWER_SLICE_SPEF) SLICES="$(POWER_SLICES)" SDC=$(POWER_TOP_SDC) SCOPE=$(POWER_SCOPE)
+POWER_b2c_slice = DESIGN=b2c_slice NETLISTS=$(POWER_SLICE_NETLIST) SPEF=$(POWER_SLICE_SPEF) \
+    SDC=$(POWER_SLICE_SDC) SCOPE=$(POWER_SCOPE)/u_slice0
+power_session = $(POWER_LIBRARIES) $(POWER_$(1)) FULL_ACTIVITY=$(2) IDLE_ACTIVITY=$(3) \
+    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/idle_power.tcl
 
-# The same check with the two runs swapped, which must fail
-idle-power-bad: $(POWER_DIR)/workload.activity.tcl $(POWER_DIR)/idle.activity.tcl $(POWER_NETLIST) $(POWER_SPEF)
-	status=0; LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" LIBERTY_FILES="$(call cell_libs,TT) $(SRAM_LIBS)" \
-	    NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) SDC=$(POWER_SDC) \
-	    FULL_ACTIVITY=$(POWER_DIR)/idle.activity.tcl IDLE_ACTIVITY=$(POWER_DIR)/workload.activity.tcl \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/idle_power.tcl > $(POWER_DIR)/idle_power_bad.log 2>&1 \
-	    || status=$$?; grep -E '^(PASS|FAIL|INFO) ' $(POWER_DIR)/idle_power_bad.log; \
-	    test $$status -eq 1 && grep -Eq '^FAIL idle_power: idle .* [0-9.]+% against at most 15%' $(POWER_DIR)/idle_power_bad.log
+POWER_TOP_INPUTS = $(POWER_DIR)/workload.activity.tcl $(POWER_DIR)/idle.activity.tcl \
+    $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_SLICE_NETLIST) $(POWER_SLICE_SPEF)
+
+# The converter's check, top and eight slices, and the slice's own figure
+.PHONY: idle-power idle-power-bad idle-power-slice
+idle-power: $(POWER_TOP_INPUTS)
+	$(call power_session,b2c_top,$(POWER_DIR)/workload.activity.tcl,$(POWER_DIR)/idle.activity.tcl) 2>&1 | tee $(POWER_DIR)/idle_power.log
+
+idle-power-slice: $(POWER_DIR)/workload.slice.activity.tcl $(POWER_DIR)/idle.slice.activity.tcl $(POWER_SLICE_NETLIST) $(POWER_SLICE_SPEF)
+	$(call power_session,b2c_slice,$(POWER_DIR)/workload.slice.activity.tcl,$(POWER_DIR)/idle.slice.activity.tcl) 2>&1 \
+	    | tee $(POWER_DIR)/idle_power_slice.log
+
+# The converter's check with the two runs swapped, which must fail
+idle-power-bad: $(POWER_TOP_INPUTS)
+	status=0; $(call power_session,b2c_top,$(POWER_DIR)/idle.activity.tcl,$(POWER_DIR)/workload.activity.tcl) \
+	    > $(POWER_DIR)/idle_power_bad.log 2>&1 || status=$$?; grep -E '^(PASS|FAIL|INFO) ' $(POWER_DIR)/idle_power_bad.log; \
+	    test $$status -eq 1 && grep -Eq '^FAIL idle_power: converter idle .* [0-9.]+% against at most 15%' $(POWER_DIR)/idle_power_bad.log
 	@echo "the idle power check failed on the swapped runs"
