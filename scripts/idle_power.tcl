@@ -84,14 +84,57 @@ if {[catch {
 } message]} {
     stop "parasitics: $message"
 }
-with_output_to_variable annotation {report_parasitic_annotation}
+
+# Parasitics of every driver
+# Across the hierarchy the top's SPEF and a slice's each hold one side of a
+# net that passes a slice pin, and the timer does not join the two, so it
+# counts the driver of such a net as partly or wholly unannotated. Those
+# drivers are counted and left; any other driver without parasitics fails.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     stop "no summary in the parasitic annotation report"
 }
-if {$unannotated + $partial} {
-    stop "$unannotated drivers without parasitics and $partial partly without"
+set listed 0
+set crossing 0
+set others {}
+foreach line [split $annotation \n] {
+    # Drivers stand one space in, and a partly annotated driver's loads two
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+        continue
+    }
+    incr listed
+    set net ""
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [catch {get_nets -quiet -of_objects $pin} net]} {
+        set net ""
+    }
+    if {$net in {"" NULL}} {
+        set net [get_nets -quiet $name]
+    }
+    set connected {}
+    if {$net ni {"" NULL} && [llength $slices] && [catch {sta::net_connected_pins_sorted $net} connected]} {
+        set connected {}
+    }
+    set levels {}
+    foreach other $connected {
+        set first [lindex [split [get_full_name $other] /] 0]
+        lappend levels [expr {$first in $slices ? $first : ""}]
+    }
+    set at_slice [expr {[llength [lsort -unique $levels]] > 1}]
+    if {$at_slice} {
+        incr crossing
+    } else {
+        lappend others $name
+    }
 }
+if {$listed != $unannotated + $partial} {
+    stop "the parasitic annotation report lists $listed drivers, not the $unannotated unannotated and $partial partly annotated it counts"
+}
+if {[llength $others]} {
+    stop "[llength $others] drivers away from a slice pin lack parasitics, such as [lrange $others 0 4]"
+}
+puts "INFO parasitics: every driver is annotated but $crossing drivers of nets through a slice pin ($unannotated without parasitics, $partial partly without)"
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC)} message]} {
     stop "constraints: $message"
