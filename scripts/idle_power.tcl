@@ -122,6 +122,10 @@ foreach line [split $annotation \n] {
         lappend levels [expr {$first in $slices ? $first : ""}]
     }
     set at_slice [expr {[llength [lsort -unique $levels]] > 1}]
+    # A slice output that the top leaves open has all its pins in the slice
+    if {!$at_slice && $net ni {"" NULL} && [regexp {^([^/]+)/} $name -> level] && $level in $slices} {
+        set at_slice [expr {[sta::find_pin "$level/[lindex [split [get_full_name $net] /] end]"] ne "NULL"}]
+    }
     if {$at_slice} {
         incr crossing
     } else {
