@@ -138,7 +138,11 @@ if {$listed != $unannotated + $partial} {
 if {[llength $others]} {
     stop "[llength $others] drivers away from a slice pin lack parasitics, such as [lrange $others 0 4]"
 }
-puts "INFO parasitics: every driver is annotated but $crossing drivers of nets through a slice pin ($unannotated without parasitics, $partial partly without)"
+if {$crossing} {
+    puts "INFO parasitics: every driver is annotated but $crossing drivers of nets through a slice pin ($unannotated without parasitics, $partial partly without)"
+} else {
+    puts "INFO parasitics: every driver is annotated"
+}
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC)} message]} {
     stop "constraints: $message"
