@@ -1,12 +1,12 @@
-# Idle against full-load standard-cell power, run by openroad with DESIGN
+# Standard-cell power of one run's window, run by openroad with DESIGN
 # (b2c_top, or b2c_slice alone), LEF_FILES, LIBERTY_FILES, NETLISTS, SPEF,
-# SDC, SCOPE, and FULL_ACTIVITY and IDLE_ACTIVITY from
-# scripts/power_activity.py (each beside its window SAIF). The top also takes
+# SDC, SCOPE, RUN (full or idle), ACTIVITY from scripts/power_activity.py
+# (beside its window SAIF) and RESULT, the file it writes. The top also takes
 # SLICES and SLICE_SPEF, which is read for each of them.
+# scripts/idle_power.py judges the two runs' results against each other.
 
 package require json
 
-set limit 0.15
 set check idle_power
 
 proc stop {message} {
@@ -19,7 +19,7 @@ proc mw {watts} {
     return [format %.4f [expr {1e3 * $watts}]]
 }
 
-foreach name {DESIGN LEF_FILES LIBERTY_FILES NETLISTS SPEF SDC SCOPE FULL_ACTIVITY IDLE_ACTIVITY} {
+foreach name {DESIGN LEF_FILES LIBERTY_FILES NETLISTS SPEF SDC SCOPE RUN ACTIVITY RESULT} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         stop "the environment gives no $name"
     }
@@ -40,7 +40,7 @@ if {$design eq "b2c_slice"} {
     stop "DESIGN is '$design', not b2c_top or b2c_slice"
 }
 set inputs [concat $::env(LEF_FILES) $::env(LIBERTY_FILES) $::env(NETLISTS) \
-    [list $::env(SPEF) $::env(SDC) $::env(FULL_ACTIVITY) $::env(IDLE_ACTIVITY)]]
+    [list $::env(SPEF) $::env(SDC) $::env(ACTIVITY)]]
 if {[llength $slices]} {
     lappend inputs $::env(SLICE_SPEF)
 }
@@ -257,47 +257,26 @@ proc standard_cell_power {} {
     return [list $cells $groups $split]
 }
 
-set results {}
-set flops {}
-foreach {run file} [list full $::env(FULL_ACTIVITY) idle $::env(IDLE_ACTIVITY)] {
-    lassign [apply_activity $file] ports all_ports found mapped kept
-    lassign [standard_cell_power] power groups split
-    lappend flops $found
-    puts [format "INFO %s run (%s): %d of %d ports annotated from the SAIF, %d of %d registers set at their flops (%d kept by synthesis)" \
-        $run $file $ports $all_ports $found $mapped $kept]
-    puts [format "INFO %s run: standard cells %s mW (sequential %s, combinational %s, clock %s), SRAM macros %s mW left out" \
-        $run [mw $power] [mw [dict get $groups Sequential total]] [mw [dict get $groups Combinational total]] \
-        [mw [dict get $groups Clock total]] [mw [dict get $groups Macro total]]]
-    dict set results $run total $power
-    if {[llength $slices]} {
-        set in_slices [tcl::mathop::+ {*}[dict values $split]]
-        dict set results $run top [expr {$power - $in_slices}]
-        dict set results $run slices $in_slices
-        puts [format "INFO %s run: top cells %s mW, slices %s mW (%s)" $run [mw [expr {$power - $in_slices}]] [mw $in_slices] \
-            [join [lmap {slice watts} $split {string cat "$slice " [mw $watts]}] ", "]]
-    }
-}
-if {[lindex $flops 0] != [lindex $flops 1]} {
-    stop "the runs set [lindex $flops 0] and [lindex $flops 1] flops, so one run would keep the other's activity on some"
-}
-
-puts "INFO activity comes from RTL simulation: only the ports of $design and its registers (through the synthesis register records) carry simulated toggles, and every other net's activity is propagated from them by the timer"
-set full [dict get $results full total]
-set idle [dict get $results idle total]
-if {$full <= 0} {
-    stop "full-load standard-cell power is [mw $full] mW"
-}
+set run $::env(RUN)
+set file $::env(ACTIVITY)
+lassign [apply_activity $file] ports all_ports found mapped kept
+lassign [standard_cell_power] power groups split
+puts [format "INFO %s run (%s): %d of %d ports annotated from the SAIF, %d of %d registers set at their flops (%d kept by synthesis)" \
+    $run $file $ports $all_ports $found $mapped $kept]
+puts [format "INFO %s run: standard cells %s mW (sequential %s, combinational %s, clock %s), SRAM macros %s mW left out" \
+    $run [mw $power] [mw [dict get $groups Sequential total]] [mw [dict get $groups Combinational total]] \
+    [mw [dict get $groups Clock total]] [mw [dict get $groups Macro total]]]
+set in_slices 0.0
 if {[llength $slices]} {
-    foreach part {top slices} {
-        set part_full [dict get $results full $part]
-        set part_idle [dict get $results idle $part]
-        puts [format "INFO %s: idle %s mW against full load %s mW, %.1f%%" [expr {$part eq "top" ? "top cells" : "slices"}] \
-            [mw $part_idle] [mw $part_full] [expr {$part_full > 0 ? 100 * $part_idle / $part_full : 0}]]
-    }
+    set in_slices [tcl::mathop::+ {*}[dict values $split]]
+    puts [format "INFO %s run: top cells %s mW, slices %s mW (%s)" $run [mw [expr {$power - $in_slices}]] [mw $in_slices] \
+        [join [lmap {slice watts} $split {string cat "$slice " [mw $watts]}] ", "]]
 }
-set ratio [expr {$idle / $full}]
-set ok [expr {$ratio <= $limit}]
-puts [format "%s %s: %s idle %s mW against full load %s mW of standard-cell power, %.1f%% against at most %.0f%%" \
-    [expr {$ok ? "PASS" : "FAIL"}] $check [expr {[llength $slices] ? "converter" : "slice alone"}] \
-    [mw $idle] [mw $full] [expr {100 * $ratio}] [expr {100 * $limit}]]
-exit [expr {$ok ? 0 : 1}]
+puts "INFO activity comes from RTL simulation: only the ports of $design and its registers (through the synthesis register records) carry simulated toggles, and every other net's activity is propagated from them by the timer"
+
+# Result for the judge
+set out [open $::env(RESULT) w]
+puts $out [format {{"design": "%s", "run": "%s", "flops": %d, "total_w": %.9g, "top_w": %.9g, "slices_w": %.9g, "slices": %d}} \
+    $design $run $found $power [expr {$power - $in_slices}] $in_slices [llength $slices]]
+close $out
+exit 0

@@ -55,30 +55,52 @@ endef
 $(eval $(call power_run,workload,$(WORKLOAD_WINDOW)))
 $(eval $(call power_run,idle,$(IDLE_WINDOW)))
 
-# One session: $(call power_session,LEVEL,FULL_ACTIVITY,IDLE_ACTIVITY)
+# One session a run: $(call power_session,LEVEL,RUN,ACTIVITY,RESULT)
+# The two runs of a level go side by side, since the timer's activity
+# propagation takes about 25 minutes a run at the converter.
 POWER_LIBRARIES = LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" LIBERTY_FILES="$(call cell_libs,TT) $(SRAM_LIBS)"
 POWER_b2c_top = DESIGN=b2c_top NETLISTS="$(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST)" SPEF=$(POWER_TOP_SPEF) \
     SLICE_SPEF=$(POWER_SLICE_SPEF) SLICES="$(POWER_SLICES)" SDC=$(POWER_TOP_SDC) SCOPE=$(POWER_SCOPE)
 POWER_b2c_slice = DESIGN=b2c_slice NETLISTS=$(POWER_SLICE_NETLIST) SPEF=$(POWER_SLICE_SPEF) \
     SDC=$(POWER_SLICE_SDC) SCOPE=$(POWER_SCOPE)/u_slice0
-power_session = $(POWER_LIBRARIES) $(POWER_$(1)) FULL_ACTIVITY=$(2) IDLE_ACTIVITY=$(3) \
+power_session = $(POWER_LIBRARIES) $(POWER_$(1)) RUN=$(2) ACTIVITY=$(3) RESULT=$(4) \
     $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/idle_power.tcl
 
-POWER_TOP_INPUTS = $(POWER_DIR)/workload.activity.tcl $(POWER_DIR)/idle.activity.tcl \
-    $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_SLICE_NETLIST) $(POWER_SLICE_SPEF)
+POWER_TOP_LAYOUT = $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_SLICE_NETLIST) $(POWER_SLICE_SPEF)
+POWER_SLICE_LAYOUT = $(POWER_SLICE_NETLIST) $(POWER_SLICE_SPEF)
+
+# $(1) result name, $(2) level, $(3) run, $(4) activity, $(5) layout
+define power_result
+$(POWER_DIR)/$(1).json: $(4) $(5) scripts/idle_power.tcl
+	rm -f $$@
+	$$(call power_session,$(2),$(3),$(4),$$@.new) > $(POWER_DIR)/$(1).log 2>&1 || { tail -3 $(POWER_DIR)/$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call power_result,converter_full,b2c_top,full,$(POWER_DIR)/workload.activity.tcl,$(POWER_TOP_LAYOUT)))
+$(eval $(call power_result,converter_idle,b2c_top,idle,$(POWER_DIR)/idle.activity.tcl,$(POWER_TOP_LAYOUT)))
+$(eval $(call power_result,slice_full,b2c_slice,full,$(POWER_DIR)/workload.slice.activity.tcl,$(POWER_SLICE_LAYOUT)))
+$(eval $(call power_result,slice_idle,b2c_slice,idle,$(POWER_DIR)/idle.slice.activity.tcl,$(POWER_SLICE_LAYOUT)))
 
 # The converter's check, top and eight slices, and the slice's own figure
-.PHONY: idle-power idle-power-bad idle-power-slice
-idle-power: $(POWER_TOP_INPUTS)
-	$(call power_session,b2c_top,$(POWER_DIR)/workload.activity.tcl,$(POWER_DIR)/idle.activity.tcl) 2>&1 | tee $(POWER_DIR)/idle_power.log
+.PHONY: idle-power idle-power-bad idle-power-slice power-results
+power-results: $(POWER_DIR)/converter_full.json $(POWER_DIR)/converter_idle.json
+idle-power:
+	$(MAKE) -j 2 power-results
+	grep -h '^INFO' $(POWER_DIR)/converter_full.log $(POWER_DIR)/converter_idle.log
+	python3 scripts/idle_power.py --check idle_power --full $(POWER_DIR)/converter_full.json \
+	    --idle $(POWER_DIR)/converter_idle.json 2>&1 | tee $(POWER_DIR)/idle_power.log
 
-idle-power-slice: $(POWER_DIR)/workload.slice.activity.tcl $(POWER_DIR)/idle.slice.activity.tcl $(POWER_SLICE_NETLIST) $(POWER_SLICE_SPEF)
-	$(call power_session,b2c_slice,$(POWER_DIR)/workload.slice.activity.tcl,$(POWER_DIR)/idle.slice.activity.tcl) 2>&1 \
-	    | tee $(POWER_DIR)/idle_power_slice.log
+idle-power-slice:
+	$(MAKE) -j 2 $(POWER_DIR)/slice_full.json $(POWER_DIR)/slice_idle.json
+	python3 scripts/idle_power.py --check idle_power_slice --full $(POWER_DIR)/slice_full.json \
+	    --idle $(POWER_DIR)/slice_idle.json 2>&1 | tee $(POWER_DIR)/idle_power_slice.log
 
 # The converter's check with the two runs swapped, which must fail
-idle-power-bad: $(POWER_TOP_INPUTS)
-	status=0; $(call power_session,b2c_top,$(POWER_DIR)/idle.activity.tcl,$(POWER_DIR)/workload.activity.tcl) \
-	    > $(POWER_DIR)/idle_power_bad.log 2>&1 || status=$$?; grep -E '^(PASS|FAIL|INFO) ' $(POWER_DIR)/idle_power_bad.log; \
+idle-power-bad:
+	$(MAKE) -j 2 power-results
+	status=0; python3 scripts/idle_power.py --check idle_power --full $(POWER_DIR)/converter_idle.json \
+	    --idle $(POWER_DIR)/converter_full.json > $(POWER_DIR)/idle_power_bad.log 2>&1 || status=$$?; \
+	    cat $(POWER_DIR)/idle_power_bad.log; \
 	    test $$status -eq 1 && grep -Eq '^FAIL idle_power: converter idle .* [0-9.]+% against at most 15%' $(POWER_DIR)/idle_power_bad.log
 	@echo "the idle power check failed on the swapped runs"
