@@ -682,7 +682,10 @@ proc trunk_finish {} {
 # up to 14 levels of two branches each. Before the trees, the sinks of the
 # root mux's net (registers, clock gates, SRAMs) are split in halves along the
 # wider spread until each part clocks at most register_clone_size registers,
-# a clock gate counting for the registers behind it. The part nearest the mux
+# a clock gate counting for the registers behind it, and spans at most
+# register_clone_span um (width and height together). Without that bound one
+# of R14a's eight parts spread along the middle band, and its tree reached
+# 609 ps at SS where the others stayed below 553. The part nearest the mux
 # keeps it; each other part gets a copy of the mux at its middle with the same
 # select and scan_clk inputs, its functional input open, so that the shift
 # mode's pass builds each part's tree below its mux from scan_clk and balances
@@ -692,6 +695,7 @@ proc trunk_finish {} {
 # register within register_pad_window of the latest of all.
 set register_clone_ports {core_clk}
 set register_clone_size 2000
+set register_clone_span 500.0
 # How fast the trunk's wire is, to pick the nearest point (ps a um)
 set register_tap_rate 0.30
 set register_pad_window 12.0
@@ -773,7 +777,7 @@ proc register_centre {entries} {
 # mux, made before the trees: its functional pins stay open until the trunk
 # is built, so that the shift mode's trees reach it from scan_clk alone.
 proc register_clone {port_name mux mux_pins} {
-    global register_clone_size
+    global register_clone_size register_clone_span
     set block [ord::get_db_block]
     set root [[$mux findITerm Y] getNet]
     # Each sink weighs as many registers as it clocks: a clock gate those
@@ -800,7 +804,7 @@ proc register_clone {port_name mux mux_pins} {
         }
         lappend entries [list {*}[trunk_pin_point $iterm] $iterm $weight]
     }
-    set parts [register_split $entries $register_clone_size 1e9]
+    set parts [register_split $entries $register_clone_size $register_clone_span]
     set parts [register_keep_srams $parts $root]
     lassign [$mux getLocation] mx my
     set mx [trunk_um $mx]
