@@ -684,7 +684,7 @@ proc trunk_finish {} {
 # wider spread until each part clocks at most register_clone_size registers,
 # a clock gate counting for the registers behind it, and spans at most
 # register_clone_span um (width and height together). Without that bound one
-# of R14a's eight parts spread along the middle band, and its tree reached
+# of R14b's eight parts spread along the middle band, and its tree reached
 # 609 ps at SS where the others stayed below 553. The part nearest the mux
 # keeps it; each other part gets a copy of the mux at its middle with the same
 # select and scan_clk inputs, its functional input open, so that the shift
