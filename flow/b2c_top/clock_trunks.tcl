@@ -684,8 +684,10 @@ proc trunk_finish {} {
 # wider spread until each part clocks at most register_clone_size registers,
 # a clock gate counting for the registers behind it, and spans at most
 # register_clone_span um (width and height together). With parts of 2,000
-# registers, one of R14b's eight reached 609 ps at SS through 11 levels where
-# the others stayed below 553, so parts are now half that size. The part nearest the mux
+# registers, R14b's part of 1,929 reached 609 ps at SS through 11 levels where
+# the others stayed below 553, and parts of 1,000 (19 of them) left the routed
+# parts far enough apart that hold cells broke setup from the slices, so the
+# bound sits just under that part's size. The part nearest the mux
 # keeps it; each other part gets a copy of the mux at its middle with the same
 # select and scan_clk inputs, its functional input open, so that the shift
 # mode's pass builds each part's tree below its mux from scan_clk and balances
@@ -694,7 +696,7 @@ proc trunk_finish {} {
 # buffers beside the muxes of the early parts bring every part's latest
 # register within register_pad_window of the latest of all.
 set register_clone_ports {core_clk}
-set register_clone_size 1000
+set register_clone_size 1900
 set register_clone_span 500.0
 # How fast the trunk's wire is, to pick the nearest point (ps a um)
 set register_tap_rate 0.30
