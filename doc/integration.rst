@@ -8,13 +8,13 @@ outputs, clocks, resets, configuration ring and scan ports. Nothing passes
 between the copies. These notes tell the gateway's team what the block needs
 around it and what it was signed off with.
 
-The figures come from layout run R13, in which ``make signoff`` built both
-levels from commit dc59f82 in an empty build folder, and from its sign-off
-runs S19 (slice) and S20 (top), both SIGNOFF PASS
-(``runs/release_1_1.rst``), or, where a table says so, from release 1.0's
-layout R9 and its runs S14 and S15 (``runs/release.rst``). R13 has the new
-clock trees and keeps R9's outline and pin positions. Each table names the
-run beside its figures.
+The figures come from layout run R14, the layout of the RTL with the
+repairs of commits 24d0c48 to 057d604, and its sign-off runs S23 (slice,
+SIGNOFF PASS) and S24 (top) (``runs/repairs.rst``), where a table names R14,
+S23 or S24. Tables that name R13, S19 or S20 (release 1.1,
+``runs/release_1_1.rst``) or R9 (release 1.0, ``runs/release.rst``) were not
+measured again on R14. R14 keeps R9's outline and the top's pin positions,
+and its top has 11 ``core_clk`` parts where R13 had 9.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
 into the top's views folder. The LEF, the Liberty, the SDC and the pin order
@@ -148,14 +148,16 @@ supplies at their own pins:
 =====  ======  ================  =====  =====
 Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
+top    VDD     1.18% (8.25 mV)   2%     S24
+top    VSS     not computed yet  2%     S24
+slice  VDD     0.409% (2.86 mV)  1%     S23
+slice  VSS     0.456% (3.19 mV)  1%     S23
 top    VDD     1.412% (9.88 mV)  2%     S20
 top    VSS     1.445% (10.1 mV)  2%     S20
-slice  VDD     0.439% (3.08 mV)  1%     S19
-slice  VSS     0.399% (2.79 mV)  1%     S19
 =====  ======  ================  =====  =====
 
-Added at their worst points, the two levels use 1.85% of the converter's 3%
-(S19 and S20). The top's worst point is among the padding buffers of the
+Added at their worst points, the two levels used 1.85% of the converter's 3%
+in S19 and S20; R14's top VSS figure was not computed when this was written. The top's worst point is among the padding buffers of the
 ``core_clk`` parts in the die's middle; in release 1.0 (S15) the top's drop
 was 0.79%. The gateway's own grid, from its supply to the M7 straps, is
 outside these figures. The specification sets no share for it, so the
@@ -163,7 +165,7 @@ gateway's team sets that budget, and it can count on the block staying within
 3% inside. Dynamic drop and electromigration were not measured.
 
 The block used 408.9 mW at TT on the workload run (S20), with the eight
-slices at 14.07 mW each (S19) and the SRAMs' stated power; in release 1.0
+slices at 14.07 mW each (S19; 14.05 mW in S23, R14) and the SRAMs' stated power; in release 1.0
 it was 408.1 mW (S15), of which the top's own cells drew 18.1 mW
 (``runs/release.rst``).
 
@@ -460,13 +462,19 @@ core_clk insertion, port to register    595 ps    734.5 ps      ``make flat-timi
 cpri_clk insertion, port to register    595 ps    659.0 ps      ``make flat-timing``, R9 (0f50a78)
 core_clk insertion, port to register    595 ps    593.5 ps      ``make flat-timing``, R13 (dc59f82)
 cpri_clk insertion, port to register    595 ps    535.2 ps      ``make flat-timing``, R13 (dc59f82)
+core_clk insertion, port to register    595 ps    594.5 ps      ``make flat-timing``, R14 (5168eb1)
+cpri_clk insertion, port to register    595 ps    527.4 ps      ``make flat-timing``, R14 (5168eb1)
 ======================================  ========  ============  ==================================
 
 R13 meets both with the new clock trees, with 1.5 ps in hand on
 ``core_clk``, and every other clock target, the Gray buses, and setup and
 hold in both modes pass at SS, TT and FF. ``make signoff`` on its commit
 signed off both levels (S19 and S20, SIGNOFF PASS) and passed every check of
-our own, so the block is signed off as a whole at dc59f82. One item stays
+our own, so release 1.1 is signed off as a whole at dc59f82. R14, with the
+repaired RTL, meets both with 0.5 ps in hand on ``core_clk``; its slice is
+signed off (S23), and its top's run S24 misses setup by 5.7 ps on three
+paths from ``u_slice3`` because of the extraction fault below, so R14 is not
+signed off. One item stays
 open as a fault of the sign-off command: its extraction gives the trunk's
 0.160 um wires the resistance and capacitance of the default width, so its
 timing of the trunk is slower than the layout. The flat check, on the

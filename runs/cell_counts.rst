@@ -156,3 +156,43 @@ hold cells that R12's ECO had made buffers stand again). Whole design: 8 x
 60,430 + 178,169 = 661,609 routed library cells without taps and fill, as
 the SLVT check counts them. The 39,287 top hold buffers that neither mode
 needs are the power ECO that is still open (README, Open items).
+
+R14, the layout of the repaired RTL
+-----------------------------------
+
+``make cell-counts`` on R14 (commit 9b9af2d's layout, views at 5168eb1),
+with the hold buffers that each stage's repair reports putting in:
+
+=====================================  ========  ========
+Cells                                  slice     top
+=====================================  ========  ========
+synthesis, library cells               49,478    37,375
+routed, library cells without taps     59,075    166,205
+and fill
+clock trees, trunks and clock port     874       2,018
+buffers
+port buffers                           1,019     658
+repair buffers and resized copies      3,529     80,819
+hold buffers                           4,762     45,500
+needed in the functional mode only     278       1,086
+needed in the shift mode only          979       4,606
+needed in both modes                   285       4,424
+needed in neither mode                 3,220     35,384
+ending at a scan input                 2,382     17,772
+ending at a register's data input      1,956     18,565
+ending in logic before a register      162       5,493
+ending at an SRAM input                54        384
+ending at a slice input                --        3,286
+ending at an output port               208       --
+put in at the tree stage               4,177     10,422
+put in at routing                      1,293     27,594
+put in at the ECO stage                2,006     8,544
+taken off the core inputs (ECO)        2,714     --
+=====================================  ========  ========
+
+The slice has 1,827 hold buffers fewer than R13: the ECO stage took the
+tree stage's 2,714 chain buffers off its core inputs and its repair put back
+what the routed timing needed. Whole design: 8 x 59,075 + 166,205 = 638,805
+routed library cells without taps and fill, as the SLVT check counts them.
+The 35,384 top hold buffers that neither mode needs are the power ECO that
+is still open (README, Open items).
