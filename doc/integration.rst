@@ -149,15 +149,15 @@ supplies at their own pins:
 Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
 top    VDD     1.18% (8.25 mV)   2%     S24
-top    VSS     not computed yet  2%     S24
+top    VSS     1.14% (8.01 mV)   2%     S24
 slice  VDD     0.409% (2.86 mV)  1%     S23
 slice  VSS     0.456% (3.19 mV)  1%     S23
 top    VDD     1.412% (9.88 mV)  2%     S20
 top    VSS     1.445% (10.1 mV)  2%     S20
 =====  ======  ================  =====  =====
 
-Added at their worst points, the two levels used 1.85% of the converter's 3%
-in S19 and S20; R14's top VSS figure was not computed when this was written. The top's worst point is among the padding buffers of the
+Added at their worst points, the two levels use 1.64% of the converter's 3%
+(S23 and S24; 1.85% in S19 and S20). The top's worst point is among the padding buffers of the
 ``core_clk`` parts in the die's middle; in release 1.0 (S15) the top's drop
 was 0.79%. The gateway's own grid, from its supply to the M7 straps, is
 outside these figures. The specification sets no share for it, so the

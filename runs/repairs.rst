@@ -173,11 +173,11 @@ launch; a setup margin on the registers that the slices' outputs reach first
 is the change for the next layout run.
 
 Hold is +14.2 ps at FF in both modes. Of the checks that had ended when the
-record was written, 19 passed (among them ``bench``, ``coverage``,
+record was written, 22 passed (among them ``bench``, ``coverage``,
 ``mutants`` with 27 of 30 and 18 of 20, ``gatesim``, ``equiv``, ``rtl``,
-``crossings``, ``electrical`` and ``power``); VDD's static drop was 1.18%.
-``ir`` (VSS), ``drc``, ``lvs``, ``clocks``, ``routing``, ``sdc``,
-``constrained``, ``levels``, ``goals``, ``faults`` and ``record`` had not
+``crossings``, ``electrical``, ``power``, ``sdc``, ``constrained`` and ``ir``
+with 1.18% at VDD and 1.14% at VSS). ``drc``, ``lvs``, ``clocks``,
+``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not
 ended.
 
 One survivor of the top's mutant draw lies in the new scheduler logic,
