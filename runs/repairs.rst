@@ -173,12 +173,15 @@ launch; a setup margin on the registers that the slices' outputs reach first
 is the change for the next layout run.
 
 Hold is +14.2 ps at FF in both modes. Of the checks that had ended when the
-record was written, 22 passed (among them ``bench``, ``coverage``,
+record was written, 23 passed (among them ``bench``, ``coverage``,
 ``mutants`` with 27 of 30 and 18 of 20, ``gatesim``, ``equiv``, ``rtl``,
-``crossings``, ``electrical``, ``power``, ``sdc``, ``constrained`` and ``ir``
-with 1.18% at VDD and 1.14% at VSS). ``drc``, ``lvs``, ``clocks``,
-``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not
-ended.
+``crossings``, ``electrical``, ``power``, ``sdc``, ``constrained``, ``lvs``
+and ``ir`` with 1.18% at VDD and 1.14% at VSS). ``drc``, ``clocks``,
+``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not ended.
+
+The continuous-integration entry point (``.ci/run`` in a clean clone of
+5168eb1 with an empty HOME, whose code equals the final main's) exited 0 in
+57 minutes, run beside S24.
 
 One survivor of the top's mutant draw lies in the new scheduler logic,
 ``merge_arrives`` stuck at 1 in ``input_write_last``; ``make slice-test``
