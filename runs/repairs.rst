@@ -177,7 +177,9 @@ record was written, 23 passed (among them ``bench``, ``coverage``,
 ``mutants`` with 27 of 30 and 18 of 20, ``gatesim``, ``equiv``, ``rtl``,
 ``crossings``, ``electrical``, ``power``, ``sdc``, ``constrained``, ``lvs``
 and ``ir`` with 1.18% at VDD and 1.14% at VSS). ``drc``, ``clocks``,
-``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not ended.
+``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not ended,
+so ``runs/signoff.csv`` holds S23's figures for the slice and still S20's
+for the top.
 
 The continuous-integration entry point (``.ci/run`` in a clean clone of
 5168eb1 with an empty HOME, whose code equals the final main's) exited 0 in
