@@ -36,6 +36,7 @@ module b2c_slice_tb #(
     string       test_name = "";
     int unsigned seed      = 1;
     int          symbols   = 4;
+    bit          lane_run  = 1'b0;
     int          pace [SIDES];
     int          lead [SIDES];
     bit          clocks_ready = 1'b0;
@@ -146,6 +147,11 @@ module b2c_slice_tb #(
 
     assign ring_link_data[0] = host_ring_data;
     assign ring_link_valid[0] = host_ring_valid;
+
+    // Beam port traffic
+    int beam_words  [SIDES];
+    int beam_ends   [SIDES];
+    int beam_passed [SIDES];
 
     // Symbol-buffer traffic seen at the ports
     int buffer_writes       [SIDES];
@@ -285,6 +291,22 @@ module b2c_slice_tb #(
             end
         end
 
+        // Beam port
+        always @(negedge core_clk) begin
+            if (core_rst_n) begin
+                if (beam_valid) begin
+                    beam_words[side]++;
+                    if (beam_words[side] <= ERROR_PRINTS) begin
+                        info($sformatf("%s: beam word, tag %h, data %h", side_name(side), beam_tag, beam_data));
+                    end
+                end
+                if (beam_end) begin
+                    beam_ends[side]++;
+                    beam_passed[side] += beam_fcs_ok ? 1 : 0;
+                end
+            end
+        end
+
         // Broadcast
         // Vectors go at the side's pace from the side's first cycle of each
         // symbol. The eight rows of group 0 are queued ROW_LEAD cycles ahead
@@ -394,6 +416,9 @@ module b2c_slice_tb #(
         end
     end
 
+    // A held lane clock finishes its high phase and stays low
+    bit lane_clock_held = 1'b0;
+
     initial begin : lane_clock
         real edge_ns;
         wait (clocks_ready);
@@ -401,7 +426,9 @@ module b2c_slice_tb #(
         forever begin
             edge_ns += LANE_NOMINAL_NS / 2.0;
             #(edge_ns - $realtime);
-            lane_clk = ~lane_clk;
+            if (lane_clk || !lane_clock_held) begin
+                lane_clk = ~lane_clk;
+            end
         end
     end
 
@@ -494,6 +521,164 @@ module b2c_slice_tb #(
         info($sformatf("%s %s = %0d", side_name(hop), name, rdata));
         if (rdata != expected) begin
             fail($sformatf("%s %s = %h, expected %h", side_name(hop), name, rdata, expected));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Lane frames
+    // ------------------------------------------------------------------
+
+    localparam int END_TERMINATE = 0;
+    localparam int END_ERROR     = 1;
+    localparam int END_OPEN      = 2;
+
+    logic [7:0] frame_bytes [$];
+
+    task automatic lane_block(input logic [7:0] ctrl, input logic [63:0] data);
+        @(negedge lane_clk);
+        lane_ctrl = ctrl;
+        lane_data = data;
+    endtask
+
+    task automatic lane_idle(input int blocks);
+        for (int i = 0; i < blocks; i++) begin
+            lane_block(CTRL_IDLE, DATA_IDLE);
+        end
+    endtask
+
+    // Uplink eCPRI IQ data with BFP, every mantissa of every PRB the same
+    task automatic make_frame(input int symbol, input int start_prb, input int prbs, input int width,
+                              input int exponent, input int mantissa, input int padding);
+        logic [31:0] crc;
+        bit          bits [$];
+        logic [7:0]  value;
+
+        frame_bytes.delete();
+
+        // Ethernet and eCPRI headers
+        repeat (12) frame_bytes.push_back(8'h02);
+        frame_bytes.push_back(8'hAE);
+        frame_bytes.push_back(8'hFE);
+        frame_bytes.push_back(8'h10);
+        frame_bytes.push_back(8'h00);
+        repeat (6) frame_bytes.push_back(8'h00);
+
+        // U-plane header and section
+        frame_bytes.push_back(8'h10);
+        frame_bytes.push_back(8'h00);
+        frame_bytes.push_back(8'h00);
+        frame_bytes.push_back(8'(symbol));
+        frame_bytes.push_back(8'h00);
+        frame_bytes.push_back({6'd0, 2'(start_prb >> 8)});
+        frame_bytes.push_back(8'(start_prb));
+        frame_bytes.push_back(8'(prbs));
+        frame_bytes.push_back({4'(width), 4'd1});
+        frame_bytes.push_back(8'h00);
+
+        // PRBs
+        for (int prb = 0; prb < prbs; prb++) begin
+            frame_bytes.push_back(8'(exponent));
+            bits.delete();
+            for (int field = 0; field < 24; field++) begin
+                for (int b = width - 1; b >= 0; b--) begin
+                    bits.push_back(mantissa[b]);
+                end
+            end
+            for (int i = 0; i < bits.size(); i += 8) begin
+                for (int b = 0; b < 8; b++) begin
+                    value[7 - b] = bits[i + b];
+                end
+                frame_bytes.push_back(value);
+            end
+        end
+        repeat (padding) frame_bytes.push_back(8'h00);
+
+        // FCS, least significant byte first
+        crc = 32'hFFFF_FFFF;
+        foreach (frame_bytes[i]) begin
+            crc = crc32_byte(crc, frame_bytes[i]);
+        end
+        crc = ~crc;
+        for (int i = 0; i < 4; i++) begin
+            frame_bytes.push_back(crc[8 * i +: 8]);
+        end
+    endtask
+
+    // The first count bytes of the frame after a start block. An error end or
+    // an open frame takes whole data blocks.
+    task automatic send_frame(input int count, input int ending);
+        logic [63:0] data;
+        logic [7:0]  ctrl;
+        int          rest;
+
+        lane_block(CTRL_START, DATA_START);
+        for (int first = 0; first + 8 <= count; first += 8) begin
+            for (int i = 0; i < 8; i++) begin
+                data[8 * i +: 8] = frame_bytes[first + i];
+            end
+            lane_block(8'h00, data);
+        end
+        rest = count % 8;
+        if (ending == END_TERMINATE) begin
+            data = DATA_IDLE;
+            ctrl = CTRL_IDLE << rest;
+            for (int i = 0; i < rest; i++) begin
+                data[8 * i +: 8] = frame_bytes[count - rest + i];
+            end
+            data[8 * rest +: 8] = 8'hFD;
+            lane_block(ctrl, data);
+        end
+        else if (ending == END_ERROR) begin
+            lane_block(CTRL_IDLE, DATA_IDLE);
+        end
+        if (ending != END_TERMINATE && rest != 0) begin
+            fail($sformatf("an error end or an open frame after %0d bytes, not whole blocks", count));
+        end
+    endtask
+
+    task automatic check_lane_counters(input int frames, input int fcs_errors, input string when);
+        for (int side = 0; side < SIDES; side++) begin
+            check_reg(side, REG_FRAMES, frames, {"FRAMES ", when});
+            check_reg(side, REG_FCS_ERR, fcs_errors, {"FCS_ERR ", when});
+            check_reg(side, REG_FOREIGN, 0, {"FOREIGN ", when});
+            check_reg(side, REG_PRB_DROP, 0, {"PRB_DROP ", when});
+        end
+    endtask
+
+    // A recovered clock can stop while its lane is held in reset, so that
+    // only the two edges of the reset synchronizer's release reach the lane
+    // logic in reset.
+    task automatic run_lane_reset_stopped_clock();
+        make_frame(0, 0, 0, 16, 0, 0, 0);
+
+        // Error end
+        send_frame(24, END_ERROR);
+        lane_idle(200);
+        check_lane_counters(0, 1, "after a frame ended by an idle block");
+
+        // Lane reset in mid-frame with the clock stopped
+        send_frame(16, END_OPEN);
+        @(posedge lane_clk);
+        lane_clock_held = 1'b1;
+        #(20.0);
+        lane_rst_n = 1'b0;
+        #(2.0 * RESET_MIN_NS);
+        lane_rst_n = 1'b1;
+        lane_ctrl = CTRL_IDLE;
+        lane_data = DATA_IDLE;
+        #(20.0);
+        lane_clock_held = 1'b0;
+        info("lane clock restarted after the lane reset");
+        lane_idle(400);
+        check_lane_counters(0, 0, "after the lane reset, idle blocks only");
+
+        // Error end after the reset
+        send_frame(24, END_ERROR);
+        lane_idle(200);
+        check_lane_counters(0, 1, "after a second frame ended by an idle block");
+        for (int side = 0; side < SIDES; side++) begin
+            info($sformatf("%s: %0d beam words, %0d frame ends, %0d of them passed", side_name(side),
+                           beam_words[side], beam_ends[side], beam_passed[side]));
         end
     endtask
 
@@ -600,6 +785,11 @@ module b2c_slice_tb #(
             pace[DEVICE] = 8;
             lead[DEVICE] = REFERENCE_LEAD;
         end
+        else if (test_name == "lane_reset_stopped_clock") begin
+            pace[DEVICE] = REFERENCE_PACE;
+            lead[DEVICE] = REFERENCE_LEAD;
+            lane_run = 1'b1;
+        end
         else begin
             fail($sformatf("unknown run '%s'", test_name));
             pace[DEVICE] = REFERENCE_PACE;
@@ -623,39 +813,8 @@ module b2c_slice_tb #(
         end
     endtask
 
-    initial begin : run
+    task automatic run_slot();
         longint limit_cycle;
-
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
-        choose_run();
-        $display("RUN %s: device with WEIGHT_MULTIPLIERS %0d, a vector every %0d core cycles from %0d before slot_start",
-                 test_name, DEVICE_MULTIPLIERS, pace[DEVICE], lead[DEVICE]);
-        $display("RUN %s: reference with WEIGHT_MULTIPLIERS 1, a vector every %0d core cycles from %0d, %0d symbols, seed %0d",
-                 test_name, REFERENCE_PACE, lead[REFERENCE], symbols, seed);
-        cpri_period_ns = core_period_ns * real'(SLOT_CORE_CYCLES) / real'(SLOT_CPRI_CYCLES);
-        make_stimulus();
-        stream_end = symbol_sample(symbols);
-
-        // Resets
-        clocks_ready = 1'b1;
-        #(2.0 * RESET_MIN_NS);
-        lane_rst_n = 1'b1;
-        @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-        @(negedge cpri_clk);
-        cpri_rst_n = 1'b1;
-        @(negedge core_clk);
-        core_rst_n = 1'b1;
-        #(RESET_MIN_NS);
-
-        // Configuration
-        for (int side = 0; side < SIDES; side++) begin
-            check_reg(side, REG_ID, SLICE_ID, "ID");
-            reg_write(side, REG_ANTENNA, ANTENNA);
-            check_reg(side, REG_ANTENNA, ANTENNA, "ANTENNA");
-            check_reg(side, REG_DELAY, 0, "DELAY");
-        end
 
         // Slot
         origin_cycle = core_cycle + 64;
@@ -710,6 +869,46 @@ module b2c_slice_tb #(
                 fail($sformatf("symbol %0d: only %0d of %0d reference samples nonzero, %0d needed", symbol,
                                nonzero[symbol], TRANSFORM_SIZE, MIN_NONZERO));
             end
+        end
+    endtask
+
+    initial begin : run
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        choose_run();
+        $display("RUN %s: device with WEIGHT_MULTIPLIERS %0d, a vector every %0d core cycles from %0d before slot_start",
+                 test_name, DEVICE_MULTIPLIERS, pace[DEVICE], lead[DEVICE]);
+        $display("RUN %s: reference with WEIGHT_MULTIPLIERS 1, a vector every %0d core cycles from %0d, %0d symbols, seed %0d",
+                 test_name, REFERENCE_PACE, lead[REFERENCE], symbols, seed);
+        cpri_period_ns = core_period_ns * real'(SLOT_CORE_CYCLES) / real'(SLOT_CPRI_CYCLES);
+        make_stimulus();
+        stream_end = symbol_sample(symbols);
+
+        // Resets
+        clocks_ready = 1'b1;
+        #(2.0 * RESET_MIN_NS);
+        lane_rst_n = 1'b1;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        @(negedge cpri_clk);
+        cpri_rst_n = 1'b1;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        #(RESET_MIN_NS);
+
+        // Configuration
+        for (int side = 0; side < SIDES; side++) begin
+            check_reg(side, REG_ID, SLICE_ID, "ID");
+            reg_write(side, REG_ANTENNA, ANTENNA);
+            check_reg(side, REG_ANTENNA, ANTENNA, "ANTENNA");
+            check_reg(side, REG_DELAY, 0, "DELAY");
+        end
+
+        if (lane_run) begin
+            run_lane_reset_stopped_clock();
+        end
+        else begin
+            run_slot();
         end
 
         $display("%0d errors, %0d samples compared", errors, sample_count);
