@@ -682,6 +682,47 @@ module b2c_slice_tb #(
         end
     endtask
 
+    // A frame without PRBs at width 8 after a truncated one at width 16 whose
+    // last PRB left 12 nibbles in the expander
+    task automatic run_zero_prb_after_truncated();
+        int words_before [SIDES];
+
+        // One whole PRB: 12 samples in 6 words
+        make_frame(1, 10, 1, 16, 2, 'h123, 0);
+        send_frame(frame_bytes.size(), END_TERMINATE);
+        lane_idle(200);
+        check_lane_counters(1, 0, "after a frame of one PRB");
+        for (int side = 0; side < SIDES; side++) begin
+            if (beam_words[side] != 6 || beam_ends[side] != 1 || beam_passed[side] != 1) begin
+                fail($sformatf("%s: %0d beam words and %0d ends (%0d passed) for one PRB, 6 words and 1 passing end expected",
+                               side_name(side), beam_words[side], beam_ends[side], beam_passed[side]));
+            end
+        end
+
+        // Truncated after the exponent byte and 6 mantissa bytes
+        make_frame(1, 10, 1, 16, 2, 'h123, 0);
+        send_frame(32 + 1 + 6, END_TERMINATE);
+        lane_idle(200);
+        check_lane_counters(1, 1, "after a truncated frame");
+        for (int side = 0; side < SIDES; side++) begin
+            words_before[side] = beam_words[side];
+        end
+
+        // No PRBs, 24 bytes before the FCS
+        make_frame(1, 20, 0, 8, 0, 0, 24);
+        send_frame(frame_bytes.size(), END_TERMINATE);
+        lane_idle(400);
+        check_lane_counters(2, 1, "after a frame without PRBs");
+        for (int side = 0; side < SIDES; side++) begin
+            info($sformatf("%s: %0d beam words, %0d frame ends, %0d of them passed", side_name(side),
+                           beam_words[side], beam_ends[side], beam_passed[side]));
+            if (beam_words[side] != words_before[side]) begin
+                fail($sformatf("%s: %0d beam words after the truncated frame, none expected", side_name(side),
+                               beam_words[side] - words_before[side]));
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // Stream comparison
     // ------------------------------------------------------------------
@@ -785,7 +826,7 @@ module b2c_slice_tb #(
             pace[DEVICE] = 8;
             lead[DEVICE] = REFERENCE_LEAD;
         end
-        else if (test_name == "lane_reset_stopped_clock") begin
+        else if (test_name == "lane_reset_stopped_clock" || test_name == "zero_prb_after_truncated") begin
             pace[DEVICE] = REFERENCE_PACE;
             lead[DEVICE] = REFERENCE_LEAD;
             lane_run = 1'b1;
@@ -905,7 +946,12 @@ module b2c_slice_tb #(
         end
 
         if (lane_run) begin
-            run_lane_reset_stopped_clock();
+            if (test_name == "lane_reset_stopped_clock") begin
+                run_lane_reset_stopped_clock();
+            end
+            else begin
+                run_zero_prb_after_truncated();
+            end
         end
         else begin
             run_slot();
