@@ -71,6 +71,7 @@ set collapse_root_chains 0
 set slice_hold_margin 50
 set margin_setup_ports {slot_strobe}
 set port_setup_margin 25
+set slice_setup_margin 40
 
 # Clock parts balanced again in the ECO stage on the routed wires (1), or not
 set routed_balance 1
