@@ -282,10 +282,21 @@ $(SLICE_TEST_DIR)/multipliers_%/bench: tb/slice_files.f $(SLICE_TEST_RTL) $(shel
 	    -GDEVICE_MULTIPLIERS=$* -f tb/slice_files.f $(SLICE_TEST_RTL) -Mdir $(@D) -o bench
 
 # $(1) run, $(2) the device's multipliers
+# A run that fails stays open while signoff/pending lists it as
+# slice_test:RUN, and a listed run that passes fails, so that its row goes.
 define slice_run
 	$(SLICE_TEST_DIR)/multipliers_$(2)/bench +test=$(1) > $(SLICE_TEST_DIR)/$(1).log 2>&1 || true
-	grep -v '^- ' $(SLICE_TEST_DIR)/$(1).log | tail -n 1 | grep -qx 'BENCH PASS' \
-	    && echo "$(1): BENCH PASS" || { echo "$(1): BENCH FAIL"; touch $(SLICE_TEST_DIR)/failed; }
+	if grep -v '^- ' $(SLICE_TEST_DIR)/$(1).log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    if grep -q '^slice_test:$(1)[[:space:]]' signoff/pending; then \
+	        echo "$(1): BENCH PASS but still listed in signoff/pending"; touch $(SLICE_TEST_DIR)/failed; \
+	    else \
+	        echo "$(1): BENCH PASS"; \
+	    fi; \
+	elif grep -q '^slice_test:$(1)[[:space:]]' signoff/pending; then \
+	    echo "$(1): BENCH FAIL, OPEN: $$(grep '^slice_test:$(1)[[:space:]]' signoff/pending)"; \
+	else \
+	    echo "$(1): BENCH FAIL"; touch $(SLICE_TEST_DIR)/failed; \
+	fi
 endef
 
 slice-test: $(foreach run,$(SLICE_TEST_RUNS),$(SLICE_TEST_DIR)/multipliers_$(lastword $(subst :, ,$(run)))/bench)
