@@ -151,6 +151,7 @@ if {[info exists trim_hold_inputs]} {
 source flow/clock_arrival.tcl
 if {[file exists flow/$::env(LEVEL)/clock_trunks.tcl] && $routed_balance} {
     source flow/$::env(LEVEL)/clock_trunks.tcl
+    lappend fed_nets {*}[trunk_pull_latest]
     lappend fed_nets {*}[trunk_routed_balance]
 }
 

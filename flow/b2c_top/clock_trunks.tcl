@@ -701,6 +701,9 @@ set register_clone_span 500.0
 # How fast the trunk's wire is, to pick the nearest point (ps a um)
 set register_tap_rate 0.30
 set register_pad_window 12.0
+# Latest part on the routed wires (ps, um), for trunk_pull_latest
+set insertion_aim 588.0
+set pull_chain_span 5.0
 set register_clones [dict create]
 set register_muxes [dict create]
 
@@ -964,8 +967,137 @@ proc register_tap {port_name clone} {
     }
 }
 
+# Latest part drawn in
+# A part whose registers come later than insertion_aim on the routed wires
+# loses one tree buffer on the path that all its late registers share, where
+# that buffer is the only load of another tree buffer within pull_chain_span
+# um of it. No wire runs between such a pair, so the second buffer adds its
+# delay alone. In R15 the part below regmux_core_clk_10 had 159 registers past
+# 587.5 ps, the latest at 595.0 against the limit of 595, all below three
+# buffers within 3.4 um of each other.
+proc trunk_pull_latest {} {
+    global insertion_aim pull_chain_span
+    set block [ord::get_db_block]
+    set fed {}
+    set report {}
+    set muxes {}
+    foreach inst [$block getInsts] {
+        if {![string match OA222* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [string match trunk_*core_clk* [$net getName]]} {
+                lappend muxes $inst
+                break
+            }
+        }
+    }
+    foreach mux $muxes {
+        # Registers past the aim
+        set late {}
+        set nets [list [[$mux findITerm Y] getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master getType] eq "BLOCK"} {
+                        continue
+                    }
+                    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                        foreach out [$inst getITerms] {
+                            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                                lappend next [$out getNet]
+                            }
+                        }
+                    } elseif {[$master isSequential]} {
+                        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                        if {[clock_arrival $pin max] > $insertion_aim} {
+                            lappend late $iterm
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {![llength $late]} {
+            continue
+        }
 
+        # Buffers on the path of every late register
+        set shared [dict create]
+        foreach iterm $late {
+            set net [$iterm getNet]
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || $driver eq "" || [$driver getInst] eq $mux} {
+                    break
+                }
+                set inst [$driver getInst]
+                dict incr shared [$inst getName]
+                set input [$inst findITerm A]
+                if {$input eq "NULL"} {
+                    set input [$inst findITerm CLK]
+                }
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                    break
+                }
+                set net [$input getNet]
+            }
+        }
 
+        # The slowest such buffer that follows another alone and close by
+        set best ""
+        set best_delay 0.0
+        dict for {name count} $shared {
+            set inst [$block findInst $name]
+            if {$count < [llength $late] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            set driver [$input getFirstOutput]
+            if {[llength $loads] != 1 || $driver eq "NULL" || $driver eq ""
+                || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x0 y0
+            lassign [$inst getLocation] x1 y1
+            if {[trunk_um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > $pull_chain_span} {
+                continue
+            }
+            set delay [expr {[clock_arrival [get_pins $name/Y] max] - [clock_arrival [get_pins $name/A] max]}]
+            if {$delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
+            }
+        }
+        if {$best eq ""} {
+            lappend report [format "%s %d late, no buffer to take" [$mux getName] [llength $late]]
+            continue
+        }
+        set input [[$best findITerm A] getNet]
+        set output [[$best findITerm Y] getNet]
+        set moved [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $moved {
+            $iterm disconnect
+        }
+        lappend report [format "%s %d late, %s out (%.1f ps)" [$mux getName] [llength $late] [$best getName] $best_delay]
+        odb::dbInst_destroy $best
+        odb::dbNet_destroy $output
+        foreach iterm $moved {
+            $iterm connect $input
+        }
+        lappend fed [$input getName]
+    }
+    puts [format "eco: parts past %.1f ps: %s" $insertion_aim [expr {[llength $report] ? [join $report {, }] : "none"}]]
+    return $fed
+}
 
 # The parts again on the routed wires, in the ECO stage
 # Each core_clk mux (the root mux and its copies) with the padding buffers in
