@@ -18,17 +18,16 @@ repository.
 ==========  =======  =====================================================  ====================================
 Mutant      Draw     Change                                                 Outcome
 ==========  =======  =====================================================  ====================================
-top 2       all      ``b2c_bfp_expand.v:192``, ``take_block`` stuck at 1    equivalent at the slice's ports
-                     in ``m_start``
+top 2       all      ``b2c_bfp_expand.v:192``, ``take_block`` stuck at 1    differs only where the RTL breaks the
+                     in ``m_start``                                         specification (below)
 top 20      all      ``b2c_egress_fifo.v:80``, entries not cleared by a     equivalent in simulation: the read
                      core reset                                             side flushes before it can read them
 top 27      all      ``b2c_slice_regs.v:27``, VECTORS bit 20 stuck at 0     out of reach: 2^20 vectors
 top 29      all      ``b2c_sram_256x256.v:11``, address bit 7 inverted at   equivalent (words relabelled)
                      one symbol buffer of lane 7
-top 92      control  ``b2c_ifft_sched.v:601``, ``merge_arrives`` stuck at   not reached: the transform ends 4
-                     1 in ``input_write_last``                              cycles early, which the
-                                                                            specification allows
-top 94      control  ``b2c_lane_rx.v:135``, no lane reset of ``f_valid``    equivalent
+top 92      control  ``b2c_ifft_sched.v:604``, ``merge_arrives`` stuck at   not reached at the slice's ports
+                     1 in ``input_write_last``                              (below)
+top 94      control  ``b2c_lane_rx.v:135``, no lane reset of ``f_valid``    caught by ``lane_reset_stopped_clock``
 top 105     control  ``b2c_weight_bank.v:191``, no ring write into bank 0   caught by ``bank_swap``
 top 109     control  ``b2c_cdc_handshake.v:56``, request raised without     not reached at the specified clocks
                      waiting for the old acknowledge to fall                and host protocol
@@ -190,15 +189,52 @@ was rebuilt against commit 6390be1 and run with ``+test=resets`` and
 ``resets`` runs printed the same window line as the unmutated design (last
 nonzero sample in CPRI cycle 6).
 
-Weakness found by reading
--------------------------
+Survivors of the repaired RTL
+-----------------------------
+
+The top's run S24, on the RTL with the port repairs, left five survivors:
+top 2, 27 (as S24's 28), 29, 92 and 94. Each of 2, 92 and 94 was made by
+hand in a copy of the RTL and run through ``make slice-test``, ``make test``
+and the seven runs of ``make repair-test``. All 18 runs passed on each copy,
+as on the RTL.
+
+* Top 94 is caught by the slice bench's ``lane_reset_stopped_clock``, which
+  stops the lane clock with a frame open and asserts and releases the lane
+  reset while the clock is stopped. Only the synchronizer's two release
+  edges then reach the lane logic in reset, and the mutant closes the old
+  frame after the release: ``reference FCS_ERR after the lane reset, idle
+  blocks only = 00000001, expected 00000000``. A recovered clock stops when
+  its lane loses lock, which the specification neither asks for nor rules
+  out.
+* Top 92 makes ``input_write_last`` rise with the real one and stay high
+  until the next input entry is popped. It acts only if a set becomes input
+  and closing again inside that window, which takes a refused symbol start
+  and a later symbol's last subcarrier pushed before its first is popped.
+  The top sends whole symbols at 8 cycles a vector or more, so a slice with
+  one multiplier never meets it (reasoned, not proved), and a probe in a copy
+  of the RTL that flagged the case stayed silent in all 18 runs. With two
+  multipliers a stimulus of symbols of only subcarriers 0 and 3,275 reached
+  it, and the mutant then finished that set's transform 6 core cycles early
+  with the same buffer reads, writes and data. The specification gives no
+  transform latency, so no test from it can fail the mutant.
+* Top 2 differs from the RTL only on the input below, where the RTL itself
+  breaks the specification, so no run that passes on the RTL can catch it.
+
+Weakness: a frame without PRBs after a truncated one
+-----------------------------------------------------
 
 The stock of ``b2c_bfp_expand`` is emptied only when a frame's first block is
 taken. A frame truncated inside a PRB leaves up to one pair less one nibble
 in it. If the next frame has ``numPrbu`` 0 and a narrower width, that
-leftover can amount to a whole pair at the new width, and in every lane cycle
-without input a pair would leave with it. No run builds this sequence, and it
-was not simulated.
+leftover amounts to a whole pair at the new width, and a pair leaves with it
+in every lane cycle without input. The slice bench's
+``zero_prb_after_truncated`` builds this sequence (one PRB at width 16, the
+same frame cut inside its PRB, then ``numPrbu`` 0 at width 8) and fails on
+the RTL: both slices send 1,236 beam words with tag 1078 (symbol 1,
+subcarrier 120) until the run ends, and the top would take them as samples.
+Top 2's mutant sends 1,235. The run is listed in ``signoff/pending``
+(``slice_test:zero_prb_after_truncated``), since the mend changes the RTL
+that layout R15 carries.
 
 Results
 -------
