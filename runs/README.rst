@@ -47,6 +47,9 @@ R14b  fb2eb2d  top    ECO         +18.1     0         +14.2  --        0     55%
 R14c  69c1e8a  top    ECO         -67.4     -1.93     +3.0   --        0     55% util      ``repairs.rst``
 R14   9b9af2d  slice  ECO         +24.0     0         +11.0  --        0     61% util      ``repairs.rst``
 R14   9b9af2d  top    ECO         +21.8     0         +14.5  --        0     55% util      ``repairs.rst``
+R15   26c7879  slice  ECO         +24.0     0         +11.0  --        0     61% util      ``trunk_margins.rst``
+R15   26c7879  top    ECO         +20.0     0         +15.1  --        0     55% util      ``trunk_margins.rst``
+R15b  e684555  top    ECO         +18.0     0         +15.1  --        0     55% util      ``trunk_margins.rst``
 ====  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and

@@ -196,3 +196,39 @@ what the routed timing needed. Whole design: 8 x 59,075 + 166,205 = 638,805
 routed library cells without taps and fill, as the SLVT check counts them.
 The 35,384 top hold buffers that neither mode needs are the power ECO that
 is still open (README, Open items).
+
+R15b, with the setup margin from the slices
+-------------------------------------------
+
+``make cell-counts`` on R15b (commit e684555). The slice is R14's, byte for
+byte, so only the top is given. The tree stage's count is R15b's own; the
+routing stage was R15's and was not run again.
+
+=====================================  ========  ========
+Cells                                  R14 top   R15b top
+=====================================  ========  ========
+routed, library cells without taps     166,205   170,259
+and fill
+clock trees, trunks and clock port     2,018     2,017
+buffers
+port buffers                           658       629
+repair buffers and resized copies      80,819    87,069
+hold buffers                           45,500    43,344
+needed in the functional mode only     1,086     864
+needed in the shift mode only          4,606     4,545
+needed in both modes                   4,424     4,462
+needed in neither mode                 35,384    33,473
+ending at a scan input                 17,772    16,489
+ending at a register's data input      18,565    18,500
+ending in logic before a register      5,493     5,091
+ending at an SRAM input                384       263
+ending at a slice input                3,286     3,001
+put in at the tree stage               10,422    9,613
+put in at routing                      27,594    24,306
+put in at the ECO stage                8,544     10,281
+=====================================  ========  ========
+
+The setup margin on the registers that the slices reach first costs 6,250
+more repair buffers and resized copies, and the top has 2,156 hold buffers
+fewer. Whole design: 8 x 59,075 + 170,259 = 642,859 routed library cells
+without taps and fill, as the SLVT check counts them.
