@@ -1,5 +1,8 @@
 include = "signoff/b2c_top.limits.toml"
 design = "designs/b2c_top.json"
+# The constraint audit of the functional mode at SS ran out of its 60
+# minutes in run S25, beside the converter's power sessions and a CI trial
+patience = 6
 
 [files]
 synth = "build/b2c_top/synth.v"
