@@ -8,13 +8,14 @@ outputs, clocks, resets, configuration ring and scan ports. Nothing passes
 between the copies. These notes tell the gateway's team what the block needs
 around it and what it was signed off with.
 
-The figures come from layout run R14, the layout of the RTL with the
+The figures come from layout run R15b, the layout of the RTL with the
 repairs of commits 24d0c48 to 057d604, and its sign-off runs S23 (slice,
-SIGNOFF PASS) and S24 (top) (``runs/repairs.rst``), where a table names R14,
-S23 or S24. Tables that name R13, S19 or S20 (release 1.1,
+SIGNOFF PASS, on R14's slice, which R15b keeps byte for byte) and S25 (top)
+(``runs/repairs.rst``, ``runs/trunk_margins.rst``), where a table names
+R14, R15b, S23, S24 or S25. Tables that name R13, S19 or S20 (release 1.1,
 ``runs/release_1_1.rst``) or R9 (release 1.0, ``runs/release.rst``) were not
-measured again on R14. R14 keeps R9's outline and the top's pin positions,
-and its top has 11 ``core_clk`` parts where R13 had 9.
+measured again. R15b keeps R9's outline and the top's pin positions, and its
+top has 11 ``core_clk`` parts where R13 had 9.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
 into the top's views folder. The LEF, the Liberty, the SDC and the pin order
@@ -148,16 +149,16 @@ supplies at their own pins:
 =====  ======  ================  =====  =====
 Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
-top    VDD     1.18% (8.25 mV)   2%     S24
-top    VSS     1.14% (8.01 mV)   2%     S24
+top    VDD     1.17% (8.22 mV)   2%     S25
+top    VSS     1.15% (8.07 mV)   2%     S25
 slice  VDD     0.409% (2.86 mV)  1%     S23
 slice  VSS     0.456% (3.19 mV)  1%     S23
 top    VDD     1.412% (9.88 mV)  2%     S20
 top    VSS     1.445% (10.1 mV)  2%     S20
 =====  ======  ================  =====  =====
 
-Added at their worst points, the two levels use 1.64% of the converter's 3%
-(S23 and S24; 1.85% in S19 and S20). The top's worst point is among the padding buffers of the
+Added at their worst points, the two levels use 1.63% of the converter's 3%
+(S23 and S25; 1.85% in S19 and S20). The top's worst point is among the padding buffers of the
 ``core_clk`` parts in the die's middle; in release 1.0 (S15) the top's drop
 was 0.79%. The gateway's own grid, from its supply to the M7 straps, is
 outside these figures. The specification sets no share for it, so the
@@ -165,7 +166,7 @@ gateway's team sets that budget, and it can count on the block staying within
 3% inside. Dynamic drop and electromigration were not measured.
 
 The block used 408.9 mW at TT on the workload run (S20), with the eight
-slices at 14.07 mW each (S19; 14.05 mW in S23, R14) and the SRAMs' stated power; in release 1.0
+slices at 14.07 mW each (S19; 14.05 mW in S23, R14 and R15b) and the SRAMs' stated power; in release 1.0
 it was 408.1 mW (S15), of which the top's own cells drew 18.1 mW
 (``runs/release.rst``).
 
@@ -464,6 +465,9 @@ core_clk insertion, port to register    595 ps    593.5 ps      ``make flat-timi
 cpri_clk insertion, port to register    595 ps    535.2 ps      ``make flat-timing``, R13 (dc59f82)
 core_clk insertion, port to register    595 ps    594.5 ps      ``make flat-timing``, R14 (5168eb1)
 cpri_clk insertion, port to register    595 ps    527.4 ps      ``make flat-timing``, R14 (5168eb1)
+core_clk insertion, port to register    595 ps    595.0 ps      ``make flat-timing``, R15 (26c7879)
+core_clk insertion, port to register    595 ps    587.5 ps      ``make flat-timing``, R15b (e684555)
+cpri_clk insertion, port to register    595 ps    525.6 ps      ``make flat-timing``, R15b (e684555)
 ======================================  ========  ============  ==================================
 
 R13 meets both with the new clock trees, with 1.5 ps in hand on
@@ -471,10 +475,10 @@ R13 meets both with the new clock trees, with 1.5 ps in hand on
 hold in both modes pass at SS, TT and FF. ``make signoff`` on its commit
 signed off both levels (S19 and S20, SIGNOFF PASS) and passed every check of
 our own, so release 1.1 is signed off as a whole at dc59f82. R14, with the
-repaired RTL, meets both with 0.5 ps in hand on ``core_clk``; its slice is
-signed off (S23), and its top's run S24 misses setup by 5.7 ps on three
-paths from ``u_slice3`` because of the extraction fault below, so R14 is not
-signed off. One item stays
+repaired RTL, met both with 0.5 ps in hand on ``core_clk``, but its top's
+run S24 missed setup by 5.7 ps from ``u_slice3``. R15 mended that with a
+setup margin and read 595.0 ps, which fails, and R15b meets both with 7.5 ps
+in hand on ``core_clk``; its top's run is S25 (SIGNOFF FAIL: 26 checks pass, and four end in a time-out of the constraint audit). One item stays
 open as a fault of the sign-off command: its extraction gives the trunk's
 0.160 um wires the resistance and capacitance of the default width, so its
 timing of the trunk is slower than the layout. The flat check, on the
