@@ -222,7 +222,12 @@ module b2c_bfp_expand (
     // most 64, so two pairs a cycle always keep up. A PRB's mantissas are a
     // whole number of pairs, and its last pairs leave in the cycle that brings
     // the next exponent, so one exponent register is enough. Bytes and pairs
-    // are both whole nibbles, so the stock is counted in nibbles.
+    // are both whole nibbles, so the stock is counted in nibbles. A frame cut
+    // inside a PRB leaves fewer than 4W bits at its own width, which could
+    // make a pair at a narrower one, so the count is cleared at every frame's
+    // first payload block, in the cycle that loads the frame's width: pairs
+    // are then taken only from the frame's own chunks, also in a frame that
+    // has no PRB and so takes no block.
     reg [127:0] stock;
     reg [3:0]   stock_nibbles;
     reg [3:0]   exponent;
@@ -272,6 +277,8 @@ module b2c_bfp_expand (
             exponent <= m_exponent_valid ? m_exponent : exponent;
             prb_pairs <= m_exponent_valid ? ({1'b0, pairs_ready} - old_pairs) : (base_pairs + {1'b0, pairs_ready});
             subcarrier <= base_subcarrier + {11'd0, pairs_ready, 1'b0};
+        end else if (pay_start) begin
+            stock_nibbles <= 4'd0;
         end
     end
 
