@@ -274,7 +274,7 @@ latency-checks: $(LATENCY_DIR)/bench/bench
 # parameter of the bench, so each count has a build of its own.
 SLICE_TEST_DIR := $(BUILD)/slice_test
 SLICE_TEST_RTL := $(SLICE_RTL) $(sort $(wildcard tb/models/*.v))
-SLICE_TEST_RUNS := same:1 pace4:2 pace5:2 pace8:2 lane_reset_stopped_clock:1 zero_prb_after_truncated:1
+SLICE_TEST_RUNS := same:1 pace4:2 pace5:2 pace8:2 lane_reset_stopped_clock:1 zero_prb_after_truncated:1 zero_prb_sweep:1
 
 $(SLICE_TEST_DIR)/multipliers_%/bench: tb/slice_files.f $(SLICE_TEST_RTL) $(shell cat tb/slice_files.f 2>/dev/null)
 	rm -rf $(@D)

@@ -152,6 +152,7 @@ module b2c_slice_tb #(
     int beam_words  [SIDES];
     int beam_ends   [SIDES];
     int beam_passed [SIDES];
+    int beam_symbol_words [SIDES][16];
 
     // Symbol-buffer traffic seen at the ports
     int buffer_writes       [SIDES];
@@ -296,6 +297,7 @@ module b2c_slice_tb #(
             if (core_rst_n) begin
                 if (beam_valid) begin
                     beam_words[side]++;
+                    beam_symbol_words[side][beam_tag[15:12]]++;
                     if (beam_words[side] <= ERROR_PRINTS) begin
                         info($sformatf("%s: beam word, tag %h, data %h", side_name(side), beam_tag, beam_data));
                     end
@@ -723,6 +725,103 @@ module b2c_slice_tb #(
         end
     endtask
 
+    // Each case sends a frame cut inside its PRB (symbol 1), a frame without
+    // PRBs at a narrower width (symbol 2) and a frame of one PRB at that width
+    // (symbol 3). The third frame's first block ends any run of words that the
+    // second one started, so that every word is counted in its own case.
+    task automatic run_zero_prb_sweep();
+        int widths [3] = '{16, 12, 9};
+        int cuts [4];
+        int frames;
+        int fcs_errors;
+        int cases;
+        int failed_cases;
+        int stray_words;
+        int case_stray;
+        int errors_before;
+        int truncated_words;
+        int words_before [SIDES][4];
+        int ends_before [SIDES];
+        int passed_before [SIDES];
+        int words [4];
+
+        frames = 0;
+        fcs_errors = 0;
+        cases = 0;
+        failed_cases = 0;
+        stray_words = 0;
+        foreach (widths[w]) begin
+            cuts = '{0, 4, 7, 3 * widths[w] - 1};
+            foreach (cuts[c]) begin
+                truncated_words = 2 * cuts[c] / widths[w];
+                for (int narrow = 8; narrow < widths[w]; narrow++) begin
+                    errors_before = errors;
+                    for (int side = 0; side < SIDES; side++) begin
+                        for (int symbol = 1; symbol <= 3; symbol++) begin
+                            words_before[side][symbol] = beam_symbol_words[side][symbol];
+                        end
+                        ends_before[side] = beam_ends[side];
+                        passed_before[side] = beam_passed[side];
+                    end
+
+                    // Cut after the exponent byte and the chosen mantissa bytes
+                    make_frame(1, 10, 1, widths[w], 2, 'h35, 0);
+                    send_frame(32 + 1 + cuts[c], END_TERMINATE);
+                    lane_idle(50);
+
+                    // No PRBs
+                    make_frame(2, 20, 0, narrow, 0, 0, 0);
+                    send_frame(frame_bytes.size(), END_TERMINATE);
+                    lane_idle(100);
+
+                    // One whole PRB
+                    make_frame(3, 30, 1, narrow, 2, 'h35, 0);
+                    send_frame(frame_bytes.size(), END_TERMINATE);
+                    lane_idle(100);
+
+                    // Counts
+                    frames += 2;
+                    fcs_errors += 1;
+                    for (int side = 0; side < SIDES; side++) begin
+                        check_reg(side, REG_FRAMES, frames, "FRAMES");
+                        check_reg(side, REG_FCS_ERR, fcs_errors, "FCS_ERR");
+                        for (int symbol = 1; symbol <= 3; symbol++) begin
+                            words[symbol] = beam_symbol_words[side][symbol] - words_before[side][symbol];
+                        end
+                        if (words[1] != truncated_words || words[2] != 0 || words[3] != 6
+                            || beam_ends[side] - ends_before[side] != 3
+                            || beam_passed[side] - passed_before[side] != 2) begin
+                            fail($sformatf({"%s: width %0d cut after %0d mantissa bytes, then numPrbu 0 at width %0d: ",
+                                            "%0d, %0d and %0d beam words of symbols 1 to 3, %0d frame ends, %0d passed; ",
+                                            "%0d, 0 and 6 words, 3 ends, 2 passed expected"},
+                                           side_name(side), widths[w], cuts[c], narrow, words[1], words[2], words[3],
+                                           beam_ends[side] - ends_before[side],
+                                           beam_passed[side] - passed_before[side], truncated_words));
+                        end
+                        if (side == DEVICE) begin
+                            case_stray = words[2];
+                            stray_words += words[2];
+                        end
+                    end
+                    cases++;
+                    if (errors != errors_before) begin
+                        failed_cases++;
+                        info($sformatf("case failed: width %0d cut after %0d mantissa bytes, numPrbu 0 at width %0d, %0d device words of symbol 2",
+                                       widths[w], cuts[c], narrow, case_stray));
+                    end
+                end
+            end
+        end
+
+        check_lane_counters(frames, fcs_errors, "at the end of the sweep");
+        for (int side = 0; side < SIDES; side++) begin
+            info($sformatf("%s: %0d beam words, %0d frame ends, %0d of them passed", side_name(side),
+                           beam_words[side], beam_ends[side], beam_passed[side]));
+        end
+        info($sformatf("sweep: %0d of %0d cases failed, %0d device beam words after a frame without PRBs",
+                       failed_cases, cases, stray_words));
+    endtask
+
     // ------------------------------------------------------------------
     // Stream comparison
     // ------------------------------------------------------------------
@@ -826,7 +925,8 @@ module b2c_slice_tb #(
             pace[DEVICE] = 8;
             lead[DEVICE] = REFERENCE_LEAD;
         end
-        else if (test_name == "lane_reset_stopped_clock" || test_name == "zero_prb_after_truncated") begin
+        else if (test_name == "lane_reset_stopped_clock" || test_name == "zero_prb_after_truncated"
+                 || test_name == "zero_prb_sweep") begin
             pace[DEVICE] = REFERENCE_PACE;
             lead[DEVICE] = REFERENCE_LEAD;
             lane_run = 1'b1;
@@ -949,8 +1049,11 @@ module b2c_slice_tb #(
             if (test_name == "lane_reset_stopped_clock") begin
                 run_lane_reset_stopped_clock();
             end
-            else begin
+            else if (test_name == "zero_prb_after_truncated") begin
                 run_zero_prb_after_truncated();
+            end
+            else begin
+                run_zero_prb_sweep();
             end
         end
         else begin
