@@ -1105,7 +1105,12 @@ proc trunk_pull_latest {} {
 # wires. The aim is the latest register of the parts that have no padding,
 # which nothing can bring earlier. A part later than the aim loses padding
 # buffers, nearest its mux first, as long as it stays within twice the window
-# below the aim; a part earlier than the window gets buffers beside its mux.
+# below the aim and each buffer taken out brings it nearer the aim; a part
+# earlier than the window gets buffers beside its mux. A buffer that moves a
+# part from a few ps above the aim to far below it makes the balance worse
+# and takes setup from the paths into the part: layout R16's first ECO took
+# out two such buffers, 32.5 and 26.8 ps, from parts 8.6 and 4.3 ps above
+# the aim, and ended at -22.5 ps of setup, against +27.6 ps with both kept.
 # Returns the nets that lost or gained a buffer, which are routed again.
 proc trunk_routed_balance {} {
     global trunk_pad_buffer register_pad_window
@@ -1166,7 +1171,8 @@ proc trunk_routed_balance {} {
         }
         foreach entry $pads {
             lassign $entry pad delay
-            if {$now <= $target || $now - $delay < $target - 2 * $register_pad_window} {
+            if {$now <= $target || $now - $delay < $target - 2 * $register_pad_window
+                || $delay > 2 * ($now - $target)} {
                 break
             }
             lappend fed [[[$pad findITerm A] getNet] getName]
