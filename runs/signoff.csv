@@ -1,18 +1,18 @@
 name,figure,value
 b2c_slice,bench_vector_cycles,8
-b2c_slice,cell_area_um2,9511.53
+b2c_slice,cell_area_um2,9527.37
 b2c_slice,core_area_um2,16929.9
 b2c_slice,die_area_um2,17546.7
 b2c_slice,excepted_endpoints,1150
 b2c_slice,exceptions,35
-b2c_slice,hold_slack_ns,0.010686
+b2c_slice,hold_slack_ns,0.0099
 b2c_slice,max_delays_ns,23.2699
 b2c_slice,period_ns,0.94118
-b2c_slice,power_mw,14.0546
-b2c_slice,setup_slack_ns,0.027026
-b2c_slice,synth_cells,49478
+b2c_slice,power_mw,14.0058
+b2c_slice,setup_slack_ns,0.012998
+b2c_slice,synth_cells,49551
 b2c_slice,timed_endpoints,52320
-b2c_slice,wire_length_um,407744
+b2c_slice,wire_length_um,407733
 b2c_top,bench_vector_cycles,8
 b2c_top,cell_area_um2,20383.8
 b2c_top,core_area_um2,478769
