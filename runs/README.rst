@@ -50,6 +50,9 @@ R14   9b9af2d  top    ECO         +21.8     0         +14.5  --        0     55%
 R15   26c7879  slice  ECO         +24.0     0         +11.0  --        0     61% util      ``trunk_margins.rst``
 R15   26c7879  top    ECO         +20.0     0         +15.1  --        0     55% util      ``trunk_margins.rst``
 R15b  e684555  top    ECO         +18.0     0         +15.1  --        0     55% util      ``trunk_margins.rst``
+R16a  7fc4c11  slice  ECO         +8.8      0         +10.9  --        0     61% util      ``bfp_mend.rst``
+R16a  7fc4c11  top    ECO         -22.5     -0.29     +13.7  --        0     55% util      ``bfp_mend.rst``
+R16   2f5419e  top    ECO         +27.6     0         +14.2  --        0     55% util      ``bfp_mend.rst``
 ====  =======  =====  ==========  ========  ========  =====  ========  ====  ============  ========================
 
 Hold, global-route overflow and DRC counts come with the clock tree and

@@ -232,3 +232,42 @@ The setup margin on the registers that the slices reach first costs 6,250
 more repair buffers and resized copies, and the top has 2,156 hold buffers
 fewer. Whole design: 8 x 59,075 + 170,259 = 642,859 routed library cells
 without taps and fill, as the SLVT check counts them.
+
+R16, both levels from synthesis
+-------------------------------
+
+``make cell-counts`` on R16 (commit 6f435ab), the layout of the mended BFP
+expander, built from an empty build folder.
+
+=====================================  ========  ========
+Cells                                  slice     top
+=====================================  ========  ========
+synthesis, library cells               49,551    37,663
+routed, library cells without taps     59,732    164,889
+and fill
+of these, from synthesis               48,659    37,261
+clock trees, trunks and clock port     837       1,963
+buffers
+port buffers                           1,019     676
+repair buffers and resized copies      4,119     84,779
+hold buffers                           5,090     40,200
+needed in the functional mode only     263       504
+needed in the shift mode only          939       3,088
+needed in both modes                   520       1,817
+needed in neither mode                 3,368     34,791
+ending at a scan input                 2,574     17,242
+ending at a register's data input      2,108     14,560
+ending in logic before a register      209       5,351
+ending at an SRAM input                28        306
+ending at a slice input                --        2,738
+ending at an output port               171       3
+scan lockup latches                    3         2
+tie cells                              5         8
+taps                                   1,753     45,719
+fill and decap                         64,777    724,271
+scan flops                             12,825    14,698
+=====================================  ========  ========
+
+Whole design: 8 x 59,732 + 164,889 = 642,745 routed library cells without
+taps and fill, as the SLVT check counts them, and 8 x 49,551 + 37,663 =
+434,071 from synthesis.

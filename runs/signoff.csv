@@ -14,12 +14,16 @@ b2c_slice,synth_cells,49551
 b2c_slice,timed_endpoints,52320
 b2c_slice,wire_length_um,407733
 b2c_top,bench_vector_cycles,8
-b2c_top,cell_area_um2,20383.8
+b2c_top,cell_area_um2,19902.2
 b2c_top,core_area_um2,478769
 b2c_top,die_area_um2,484932
-b2c_top,hold_slack_ns,0.011838
+b2c_top,excepted_endpoints,442
+b2c_top,exceptions,27
+b2c_top,hold_slack_ns,0.013777
+b2c_top,max_delays_ns,22.5699
 b2c_top,period_ns,0.94118
-b2c_top,power_mw,408.64
-b2c_top,setup_slack_ns,0.02248
-b2c_top,synth_cells,37375
-b2c_top,wire_length_um,2.94783e+06
+b2c_top,power_mw,407.862
+b2c_top,setup_slack_ns,0.037141
+b2c_top,synth_cells,37663
+b2c_top,timed_endpoints,89088
+b2c_top,wire_length_um,2.93099e+06
