@@ -8,20 +8,21 @@ outputs, clocks, resets, configuration ring and scan ports. Nothing passes
 between the copies. These notes tell the gateway's team what the block needs
 around it and what it was signed off with.
 
-The figures come from layout run R15b, the layout of the RTL with the
-repairs of commits 24d0c48 to 057d604, and its sign-off runs S23 (slice,
-SIGNOFF PASS, on R14's slice, which R15b keeps byte for byte) and S25 (top)
-(``runs/repairs.rst``, ``runs/trunk_margins.rst``), where a table names
-R14, R15b, S23, S24 or S25. Tables that name R13, S19 or S20 (release 1.1,
-``runs/release_1_1.rst``) or R9 (release 1.0, ``runs/release.rst``) were not
-measured again. R15b keeps R9's outline and the top's pin positions, and its
-top has 11 ``core_clk`` parts where R13 had 9.
+The figures come from layout run R16 and its sign-off runs S26 (slice) and
+S27 (top). R16 is the layout of the RTL with the port repairs and the BFP
+expander's mend. It was built from synthesis in an empty build folder (both
+levels, 12.8 minutes at six threads), and the top's clock tree and ECO
+stages were run once more after a change to the ECO's padding rule. R16
+keeps the outline and the top's pin positions of release 1.0. Its top has
+nine ``core_clk`` parts, each below the root mux or one of its eight copies.
+Both sign-off runs ended with SIGNOFF PASS. Earlier layouts are recorded in
+``runs/``.
 
 The hand-off views are written by ``make views-top`` and ``make pins-top``
 into the top's views folder. The LEF, the Liberty, the SDC and the pin order
-of the release are also committed under ``views/b2c_top/`` (and the slice's
-under ``views/b2c_slice/``); sign-off's ``rebuilt`` check holds them equal to
-the ones each run builds. GDS, netlist and SPEF are built, not committed.
+of R16 are also committed under ``views/b2c_top/`` (and the slice's
+under ``views/b2c_slice/``), and sign-off's ``rebuilt`` check holds them equal
+to the ones each run builds. GDS, netlist and SPEF are built, not committed.
 
 ==========================  =======================================================
 File                        Content
@@ -37,9 +38,8 @@ File                        Content
 ==========================  =======================================================
 
 The kit's extraction rules have one RC corner, so one SPEF serves SS, TT and
-FF: sign-off's own extraction of the top at its three corners wrote three
-byte-equal files (run S12, compared with ``cmp``). The slice's views folder
-holds the same set for the slice.
+FF. Sign-off also extracts the top once and times all three corners on that
+file (S27). The slice's views folder holds the same set for the slice.
 
 Outline and orientation
 -----------------------
@@ -64,43 +64,43 @@ its layer and the position of its centre in um, measured in R0 from the west
 end of the north and south edges and from the south end of the west edge.
 ``make pin-order`` holds that file to the port tables of the *Interface
 specification* and to the lane order and centred clock pins of the
-*Beamspace-to-CPRI converter: specification and plan*. The pin files of the
-release layout R9 are committed as ``views/b2c_top/b2c_top.pins`` and
-``views/b2c_slice/b2c_slice.pins``: place against the file, not against this
-table, which summarizes it. R9's pin files match those of R5, R6 and R7 pin
-for pin, at both levels.
+*Beamspace-to-CPRI converter: specification and plan*. The pin files of R16
+are committed as ``views/b2c_top/b2c_top.pins`` and
+``views/b2c_slice/b2c_slice.pins``. Place against the file, not against this
+table, which summarizes it. The top's file is the same as that of release
+1.0.
 
 =======  ========================================  =====  ===========================  =====
 Edge     Pins                                      Layer  Position along the edge, um  Run
 =======  ========================================  =====  ===========================  =====
-south    lane 0 (``lane_clk0``, ``lane0_*``)       M5     24.780 to 31.788             R9
-south    lane 1                                    M5     124.716 to 131.724           R9
-south    lane 2                                    M5     235.500 to 242.508           R9
-south    lane 3                                    M5     335.532 to 342.540           R9
-south    ``core_clk``                              M5     437.100                      R9
-south    lane 4                                    M5     446.316 to 453.324           R9
-south    lane 5                                    M5     546.252 to 553.260           R9
-south    lane 6                                    M5     657.036 to 664.044           R9
-south    lane 7                                    M5     757.068 to 764.076           R9
-north    ``cpri0_iq``, ``cpri0_valid``             M5     119.436 to 122.508           R9
-north    CPRI output 1                             M5     219.372 to 222.444           R9
-north    CPRI output 2                             M5     330.156 to 333.228           R9
-north    CPRI output 3                             M5     430.188 to 433.260           R9
-north    ``cpri_rst_n``, ``cpri_clk``              M5     438.636, 442.476             R9
-north    CPRI output 4                             M5     540.972 to 544.044           R9
-north    CPRI output 5                             M5     640.908 to 643.980           R9
-north    CPRI output 6                             M5     751.692 to 754.764           R9
-north    CPRI output 7                             M5     851.724 to 854.796           R9
-west     ``scan_in``, ``scan_out``, chains 0 to    M4     2.892 to 5.868, 545.868 to   R9
+south    lane 0 (``lane_clk0``, ``lane0_*``)       M5     24.780 to 31.788             R16
+south    lane 1                                    M5     124.716 to 131.724           R16
+south    lane 2                                    M5     235.500 to 242.508           R16
+south    lane 3                                    M5     335.532 to 342.540           R16
+south    ``core_clk``                              M5     437.100                      R16
+south    lane 4                                    M5     446.316 to 453.324           R16
+south    lane 5                                    M5     546.252 to 553.260           R16
+south    lane 6                                    M5     657.036 to 664.044           R16
+south    lane 7                                    M5     757.068 to 764.076           R16
+north    ``cpri0_iq``, ``cpri0_valid``             M5     119.436 to 122.508           R16
+north    CPRI output 1                             M5     219.372 to 222.444           R16
+north    CPRI output 2                             M5     330.156 to 333.228           R16
+north    CPRI output 3                             M5     430.188 to 433.260           R16
+north    ``cpri_rst_n``, ``cpri_clk``              M5     438.636, 442.476             R16
+north    CPRI output 4                             M5     540.972 to 544.044           R16
+north    CPRI output 5                             M5     640.908 to 643.980           R16
+north    CPRI output 6                             M5     751.692 to 754.764           R16
+north    CPRI output 7                             M5     851.724 to 854.796           R16
+west     ``scan_in``, ``scan_out``, chains 0 to    M4     2.892 to 5.868, 545.868 to   R16
          31                                               548.844
-west     ``scan_out[35:32]``, ``scan_en``,         M4     273.132 to 297.036           R9
+west     ``scan_out[35:32]``, ``scan_en``,         M4     273.132 to 297.036           R16
          ``test_mode``, ``ring_clk``,
          ``scan_clk``
-west     ``slot_strobe``, ``ring_in_*``,           M4     318.252 to 321.036           R9
+west     ``slot_strobe``, ``ring_in_*``,           M4     318.252 to 321.036           R16
          ``ring_rst_n``
-west     ``core_rst_n``                            M4     335.052                      R9
-west     ``ring_out_*``                            M4     545.004 to 545.772           R9
-west     ``scan_in[35:32]``                        M4     0.780, 549.996 to 550.476    R9
+west     ``core_rst_n``                            M4     335.052                      R16
+west     ``ring_out_*``                            M4     545.004 to 545.772           R16
+west     ``scan_in[35:32]``                        M4     0.780, 549.996 to 550.476    R16
 =======  ========================================  =====  ===========================  =====
 
 The east edge has no pins. A lane's 74 pins and a CPRI output's 33 stand
@@ -129,9 +129,9 @@ across the die. The M7 straps are the block's supply pins:
 =====  ========  ========  ==========  ==============================================  =====
 Layer  Width um  Pitch um  Direction   Straps                                          Run
 =====  ========  ========  ==========  ==============================================  =====
-M5     0.12      5.4       vertical    VDD and VSS pairs of the top's core grid        R9
-M6     0.288     5.4       horizontal  VDD and VSS pairs of the top's core grid        R9
-M7     0.544     10.8      vertical    81 VDD and 81 VSS, from y = 2.151 to 549.189    R9
+M5     0.12      5.4       vertical    VDD and VSS pairs of the top's core grid        R16
+M6     0.288     5.4       horizontal  VDD and VSS pairs of the top's core grid        R16
+M7     0.544     10.8      vertical    81 VDD and 81 VSS, from y = 2.151 to 549.189    R16
 =====  ========  ========  ==========  ==============================================  =====
 
 In R0 the VDD straps are centred at x = 3.832 + 10.8 k um and the VSS straps
@@ -149,26 +149,22 @@ supplies at their own pins:
 =====  ======  ================  =====  =====
 Level  Net     Static drop       Share  Run
 =====  ======  ================  =====  =====
-top    VDD     1.17% (8.22 mV)   2%     S25
-top    VSS     1.15% (8.07 mV)   2%     S25
-slice  VDD     0.409% (2.86 mV)  1%     S23
-slice  VSS     0.456% (3.19 mV)  1%     S23
-top    VDD     1.412% (9.88 mV)  2%     S20
-top    VSS     1.445% (10.1 mV)  2%     S20
+top    VDD     1.19% (8.36 mV)   2%     S27
+top    VSS     1.43% (9.99 mV)   2%     S27
+slice  VDD     0.418% (2.93 mV)  1%     S26
+slice  VSS     0.578% (4.05 mV)  1%     S26
 =====  ======  ================  =====  =====
 
-Added at their worst points, the two levels use 1.63% of the converter's 3%
-(S23 and S25; 1.85% in S19 and S20). The top's worst point is among the padding buffers of the
-``core_clk`` parts in the die's middle; in release 1.0 (S15) the top's drop
-was 0.79%. The gateway's own grid, from its supply to the M7 straps, is
+Added at their worst points, the two levels use 2.01% of the converter's 3%
+(S26 and S27). The top's worst points lie at the repeaters of the
+``core_clk`` trunk in the middle of the die (x = 395.7 um, y = 275.1 to
+275.4 um). The gateway's own grid, from its supply to the M7 straps, is
 outside these figures. The specification sets no share for it, so the
 gateway's team sets that budget, and it can count on the block staying within
 3% inside. Dynamic drop and electromigration were not measured.
 
-The block used 408.9 mW at TT on the workload run (S20), with the eight
-slices at 14.07 mW each (S19; 14.05 mW in S23, R14 and R15b) and the SRAMs' stated power; in release 1.0
-it was 408.1 mW (S15), of which the top's own cells drew 18.1 mW
-(``runs/release.rst``).
+The block used 407.9 mW at TT on the workload run (S27), with the eight
+slices at 14.01 mW each (S26) and the SRAMs' stated power.
 
 Clocks
 ------
@@ -181,14 +177,14 @@ clocks are asynchronous to each other.
 
 .. image:: clock_trunk_top.png
    :width: 600
-   :alt: the core_clk trunk of run R13 from the south pin to the eight slice pins and the root mux copies
+   :alt: the core_clk trunk of run R16 from the south pin to the eight slice pins and the root mux copies
 
-The picture shows the ``core_clk`` trunk of run R13 (``make
-doc/clock_trunk_top.png``): from the pin up to the middle of the die, then an
-H-tree of repeaters to the clock pins on the inner edges of the eight slices,
-and the branches from the trunk to the copies of the root mux, one for each
-part of the top's registers. Its wires are 0.160 um wide on M6 and M7
-(``runs/clock_budget.rst``).
+The picture shows the ``core_clk`` trunk of run R16 (``make
+doc/clock_trunk_top.png``). It runs from the pin up to the middle of the die,
+then as an H-tree of repeaters to the clock pins on the inner edges of the
+eight slices, and it branches to the copies of the root mux, one for each
+part of the top's registers. Its wires are 0.160 um wide on M6 and M7 (the
+non-default rule ``trunk_rule``).
 
 The constraints give each clock an ideal edge at its pin, with no source
 latency. The block's own paths were signed off with these uncertainties,
@@ -211,25 +207,25 @@ Insertion from the pin, read from the ``min_clock_tree_path`` and
 ===================================  ==========  ==========  ==========  =====
 Clock                                SS          TT          FF          Run
 ===================================  ==========  ==========  ==========  =====
-``core_clk``                         299 to 577  239 to 440  205 to 363  R13
-``cpri_clk``                         398 to 511  305 to 389  252 to 319  R13
-``lane_clk0``, 2, 4, 6 (south row)   191 to 268  138 to 205  110 to 171  R13
-``lane_clk1``, 3, 5, 7 (north row)   368 to 457  287 to 362  241 to 310  R13
-``ring_clk``                         478 to 543  369 to 418  307 to 347  R13
-``scan_clk`` (shift mode)            623 to 906  481 to 683  401 to 567  R13
+``core_clk``                         304 to 571  231 to 433  191 to 355  R16
+``cpri_clk``                         399 to 508  308 to 389  255 to 321  R16
+``lane_clk0``, 2, 4, 6 (south row)   210 to 274  157 to 208  128 to 171  R16
+``lane_clk1``, 3, 5, 7 (north row)   384 to 468  303 to 370  257 to 314  R16
+``ring_clk``                         523 to 597  405 to 461  330 to 381  R16
+``scan_clk`` (shift mode)            630 to 905  484 to 687  402 to 569  R16
 ===================================  ==========  ==========  ==========  =====
 
 Inside each slice, the slice's own views give the insertion from its pin at
-40 ps of input slew (latest register, in ps):
+40 ps of input slew (latest register, rising edge, in ps):
 
 ===========  ======  ======  ======  =====
 Clock        SS      TT      FF      Run
 ===========  ======  ======  ======  =====
-core_clk     315.8   236.3   191.0   R13
-cpri_clk     227.7   164.9   130.5   R13
-lane_clk     243.8   187.5   156.1   R13
-ring_clk     132.0   97.7    78.0    R13
-scan_clk     401.2   301.5   246.4   R13
+core_clk     316.6   237.7   192.8   R16
+cpri_clk     223.1   164.1   131.5   R16
+lane_clk     249.1   190.4   157.2   R16
+ring_clk     132.7   98.1    78.3    R16
+scan_clk     410.9   309.8   254.4   R16
 ===========  ======  ======  ======  =====
 
 Each corner's view joins two models, each written from one mode's
@@ -247,17 +243,32 @@ registers, which sign-off measured as:
 =============  ========  ========  ========  ======  =====
 Clock          SS, ns    TT, ns    FF, ns    Mode    Run
 =============  ========  ========  ========  ======  =====
-``core_clk``   0.521     0.399     0.330     func    S20
-``cpri_clk``   0.489     0.379     0.316     func    S20
-``ring_clk``   0.524     0.401     0.331     func    S20
-``scan_clk``   0.826     0.623     0.509     shift   S20
+``core_clk``   0.531     0.408     0.338     func    S27
+``cpri_clk``   0.494     0.384     0.322     func    S27
+``ring_clk``   0.589     0.451     0.372     func    S27
+``scan_clk``   0.822     0.623     0.510     shift   S27
 =============  ========  ========  ========  ======  =====
 
-
 The gateway times its paths to and from the block with the Liberty view, whose
-arcs already hold these arrivals. Inside the block the flat check of R13
-meets the specification's insertion target at SS: ``core_clk`` 593.5 ps and
-``cpri_clk`` 535.2 ps against 595 ps.
+arcs already hold these arrivals.
+
+Inside the block, the flat check times the top with its eight slices on the
+routed netlists and the flow's extraction. On R16 it passes at SS, TT and FF
+in both modes. Insertion runs from the pin to the latest register, and skew
+spans every register of the clock, the slices' included (ps):
+
+======================  =====  =====  =====  =====  ===========================
+Item                    Limit  SS     TT     FF     Run
+======================  =====  =====  =====  =====  ===========================
+``core_clk`` insertion  595    587.2  442.7  362.5  ``make flat-timing``, R16
+``cpri_clk`` insertion  595    528.1  397.1  325.4  ``make flat-timing``, R16
+``core_clk`` skew       100    83.3   69.0   61.6   ``make flat-timing``, R16
+``cpri_clk`` skew       100    46.6   39.0   38.2   ``make flat-timing``, R16
+======================  =====  =====  =====  =====  ===========================
+
+The 595 ps limit is the specification's insertion target. The worst setup
+slack of the flat check is +8.8 ps at SS and the worst hold slack +10.9 ps at
+FF.
 
 Port budgets
 ------------
@@ -290,18 +301,16 @@ The tightest ports in sign-off:
 ================================================  ==========  ======  =====
 Path                                              Slack       Corner  Run
 ================================================  ==========  ======  =====
-``slot_strobe`` to the slot timer (setup)         +151.1 ps   TT      S20
-``cpri6_iq[21]`` output (setup)                   +252.8 ps   SS      S20
-``cpri7_iq[27]`` output (hold)                    +209.7 ps   FF      S20
-``scan_out[4]`` output, shift (hold)              +150.2 ps   FF      S20
-``scan_in[19]`` to slice 4, shift (setup)         +1.007 ns   SS      S20
+``slot_strobe`` to the slot timer (setup)         +79.6 ps    SS      S27
+``cpri6_iq[15]`` output (setup)                   +263.9 ps   SS      S27
+``cpri7_iq[19]`` output (hold)                    +199.8 ps   FF      S27
+``scan_out[2]`` output, shift (hold)              +157.3 ps   FF      S27
+``scan_in[19]`` to slice 4, shift (setup)         +1.045 ns   SS      S27
 ================================================  ==========  ======  =====
 
-At SS the ``slot_strobe`` path is not S20's worst setup item (+42.1 ps,
-inside the deskew), so its figure there is only known to be larger; the
-flow's own timing gave it +32.3 ps with its extra 25 ps of setup margin
-(R13, ``build/b2c_top/reports/eco_setup_func_slow.txt``).
-
+The flow's own timing gives the ``slot_strobe`` path +43.7 ps at SS, because
+it adds 25 ps of setup margin on the registers that ``slot_strobe`` reaches
+first (R16, ``build/b2c_top/reports/eco_setup_func_slow.txt``).
 
 Scan
 ----
@@ -311,29 +320,28 @@ selects ``scan_clk`` (200 MHz) and every clock gate is open. The tester holds
 the resets inactive and the functional clock pins low. There are 36 chains,
 each from ``scan_in[i]`` to ``scan_out[i]``. Chains 4N to 4N+3 pass through
 slice N, and chains 32 to 35 are the top's own. The kit's scan flop has
-only an inverted output, so the data invert at every flop, and in R9 the
-chains with an odd number of flops come out inverted. A lockup latch stands
+only an inverted output, so the data invert at every flop, and a chain with
+an odd number of flops comes out inverted. A lockup latch stands
 where a chain changes clock domain. It holds the bit for half a cycle and
 adds no shift.
 
 ================  ======  ==============  ========  ===========================
 Chains            Flops   Lockup latches  Polarity  Run
 ================  ======  ==============  ========  ===========================
-4N (in slice N)   3,197   1               inverted  ``make scan-sim-top``, R9
-4N+1, 4N+2        3,198   0               true      ``make scan-sim-top``, R9
-4N+3              3,198   2               true      ``make scan-sim-top``, R9
-32                3,673   0               inverted  ``make scan-sim-top``, R9
-33, 34            3,674   0               true      ``make scan-sim-top``, R9
-35                3,674   2               true      ``make scan-sim-top``, R9
+4N (in slice N)   3,206   1               true      ``make scan-sim-top``, R16
+4N+1, 4N+2        3,206   0               true      ``make scan-sim-top``, R16
+4N+3              3,207   2               inverted  ``make scan-sim-top``, R16
+32, 33            3,674   0               true      ``make scan-sim-top``, R16
+34                3,675   0               inverted  ``make scan-sim-top``, R16
+35                3,675   2               inverted  ``make scan-sim-top``, R16
 ================  ======  ==============  ========  ===========================
 
-The chains hold 117,023 scan flops in all, and ``make scan-sim-top`` shifted a
-pattern through each of them on the placed netlists of R9 at zero delay. The
+The chains hold 117,298 scan flops in all, and ``make scan-sim-top`` shifted a
+pattern through each of them on the placed netlists of R16 at zero delay. The
 slices' lockup latches come from ``make scan-sim-slice`` on the same
-netlists. Chain lengths, latches and polarities are those of R5. A
-load of the longest chain takes 3,674 shifts, 18.4 us at 200 MHz. Capture,
-test patterns and fault coverage were not measured. The reset synchronizers
-are plain flops and stay off the chains.
+netlists. A load of the longest chain takes 3,675 shifts, 18.4 us at
+200 MHz. Capture, test patterns and fault coverage were not measured. The
+reset synchronizers are plain flops and stay off the chains.
 
 Reset sequence
 --------------
@@ -345,11 +353,11 @@ section Resets, which also gives what each reset alone clears).
 ==================  ==================  =========  =================================
 Reset               Domain              Minimum    Pin
 ==================  ==================  =========  =================================
-``core_rst_n``      core, top and all   100 ns     west, 335.052 um (R9)
+``core_rst_n``      core, top and all   100 ns     west, 335.052 um (R16)
                     slices
-``cpri_rst_n``      CPRI                100 ns     north, 438.636 um (R9)
-``ring_rst_n``      ring                100 ns     west, 321.036 um (R9)
-``laneN_rst_n``     lane N only         100 ns     south, among lane N's pins (R9)
+``cpri_rst_n``      CPRI                100 ns     north, 438.636 um (R16)
+``ring_rst_n``      ring                100 ns     west, 321.036 um (R16)
+``laneN_rst_n``     lane N only         100 ns     south, among lane N's pins (R16)
 ==================  ==================  =========  =================================
 
 The domain resets are synchronized once in the top and reach every slice
@@ -408,8 +416,9 @@ first strobe after the core reset, so the gateway must either release the
 core reset just before the strobe of its own pattern slot 0 or program the
 masks rotated to match. In a downlink symbol nothing is released, no rows are
 sent and no transform runs, and the CPRI outputs carry zeros for that symbol.
-Idle standard-cell power was 9.8% of full load (3.81 against 38.70 mW at TT,
-``make idle-power``, R9). The specification does not say when a write to the
+In an all-downlink slot the converter's standard cells draw 12.1% of
+their full-load power (41.52 against 342.05 mW at TT, ``make
+idle-power``, R16). The specification does not say when a write to the
 mask takes effect within a running pattern, so changing the pattern in
 service is not covered here.
 
@@ -454,37 +463,16 @@ blocks. This follows from the design and was not measured.
 Open items
 ----------
 
-Release 1.0 (R9) missed the flat check's clock insertion at the slow corner:
-
-======================================  ========  ============  ==================================
-Item                                    Limit     Measured, SS  Run
-======================================  ========  ============  ==================================
-core_clk insertion, port to register    595 ps    734.5 ps      ``make flat-timing``, R9 (0f50a78)
-cpri_clk insertion, port to register    595 ps    659.0 ps      ``make flat-timing``, R9 (0f50a78)
-core_clk insertion, port to register    595 ps    593.5 ps      ``make flat-timing``, R13 (dc59f82)
-cpri_clk insertion, port to register    595 ps    535.2 ps      ``make flat-timing``, R13 (dc59f82)
-core_clk insertion, port to register    595 ps    594.5 ps      ``make flat-timing``, R14 (5168eb1)
-cpri_clk insertion, port to register    595 ps    527.4 ps      ``make flat-timing``, R14 (5168eb1)
-core_clk insertion, port to register    595 ps    595.0 ps      ``make flat-timing``, R15 (26c7879)
-core_clk insertion, port to register    595 ps    587.5 ps      ``make flat-timing``, R15b (e684555)
-cpri_clk insertion, port to register    595 ps    525.6 ps      ``make flat-timing``, R15b (e684555)
-======================================  ========  ============  ==================================
-
-R13 meets both with the new clock trees, with 1.5 ps in hand on
-``core_clk``, and every other clock target, the Gray buses, and setup and
-hold in both modes pass at SS, TT and FF. ``make signoff`` on its commit
-signed off both levels (S19 and S20, SIGNOFF PASS) and passed every check of
-our own, so release 1.1 is signed off as a whole at dc59f82. R14, with the
-repaired RTL, met both with 0.5 ps in hand on ``core_clk``, but its top's
-run S24 missed setup by 5.7 ps from ``u_slice3``. R15 mended that with a
-setup margin and read 595.0 ps, which fails, and R15b meets both with 7.5 ps
-in hand on ``core_clk``; its top's run is S25 (SIGNOFF FAIL: 26 checks pass, and four end in a time-out of the constraint audit). One item stays
-open as a fault of the sign-off command: its extraction gives the trunk's
-0.160 um wires the resistance and capacitance of the default width, so its
-timing of the trunk is slower than the layout. The flat check, on the
-flow's extraction at the drawn width, stands in for it.
+Both sign-off runs passed every check that applies to them, 29 in S26 and 30
+in S27. One item stays open as a fault of the sign-off command
+(``trunk_extraction`` in ``signoff/pending``). Its extraction gives the
+``core_clk`` trunk's 0.160 um wires the resistance and capacitance of the
+default width, so its timing of the trunk is slower than the layout's. On
+``trunk_core_clk_10_net`` S27 reads 2,860 ohm and 23.7 fF, where the flow's
+extraction of R16 at the drawn width reads 804 ohm and 40.6 fF. The flat
+check (section Clocks), which reads the flow's extraction, stands in for it.
 
 The following were not checked: antenna rules, which the kit does not have
-(S19, S20), and SRAM timing beyond a typical view, which sign-off marks as
+(S26, S27), and SRAM timing beyond a typical view, which sign-off marks as
 estimates. The kit's SRAMs are abstract views without layout, so their cells
 in the GDS are empty and the GDS cannot go to a foundry as it is.
